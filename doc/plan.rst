@@ -1,0 +1,314 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Specification with floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+=====================================
+Antisana-SRSTrack specification
+=====================================
+
+1. Design
+=========
+
+Antisana-SRSTrack tracks the uplink channel of 32 users on 32 subbands for one
+group of eight antennas of a 64T64R radio unit, which carries eight instances.
+Each of its 1,024 entries holds eight complex samples, a lag-one correlation
+accumulator, a power accumulator, a prediction coefficient and the slot of its
+last sounding. Estimates from the channel estimator overwrite their entries and
+update the accumulators. On each slot strobe the block walks every entry, sets
+its coefficient from its accumulators, advances the entries that were not
+sounded in the slot by coefficient times state, and streams all of them to the
+beamforming weight engine.
+
+The block is one flat level, ``srstrack``, in ASAP7. It closes at 709 ps
+(1.41 GHz, the baseband clock) at SS, 0.63 V and 100 C, with hold also at FF.
+Ports, formats, registers and the ordering rules are given in the interface
+document (Antisana-SRSTrack interface). This document gives the structure,
+the pipeline, the memories, the floorplan, the clocks and the budgets that the
+implementation follows.
+
+2. Structure
+============
+
+2.1 Units
+---------
+
+Each unit is one module in its own file. SRAMs, clock gates and synchronizers
+stand behind wrappers (``sram_256x128``, ``sram_256x64``, ``clock_gate``,
+``synchronizer``).
+
+.. table::
+
+   ================ ==============================================================================
+   Unit             Function
+   ================ ==============================================================================
+   ingress          AXI4-Stream slave, two-entry skid buffer, slot check, ingress register
+   scoreboard       one slot for each operation in flight, same-cycle compare of the ingress tag
+   sequencer        slot counter, strobe capture, drain, walk counter, clearing sweep, issue
+   bank (x4)        three macros of one bank with their capture and write registers
+   crossbar         bank and antenna-group select into the lanes, write-back word to the banks
+   lane (x LANES)   one antenna a cycle: advance and sounding products on their own multipliers
+   accumulator      sums over lanes and cycles, forgetting update
+   coefficient      bound B, divisor D, pipelined divider for the I and then the Q part
+   egress           eight-word FIFO, credit count, AXI4-Stream master
+   ahb_regs         AHB-Lite slave and registers on ahb_hclk
+   cdc              handshake crossings of control, read-back and status, reset synchronizers
+   ================ ==============================================================================
+
+2.2 Lane count
+--------------
+
+``LANES`` sets the number of lanes, 4 as built and 2 as the accepted lower
+value. An entry spends N = 8 / LANES cycles in the lanes, operations issue every
+N cycles, and the write-back falls in cycle 8 + N + 2 (12 at four lanes, 14 at
+two). The throughput goals of the interface document are for four lanes. At two
+lanes they would double to about 4,110 cycles and the limits would change with
+the lane count.
+
+3. Pipeline
+===========
+
+An operation is a read-modify-write of one entry: a sounding, a walk step, a
+read-back (which never writes) or a clearing write. The table gives the cycles
+at four lanes, counted from issue.
+
+.. table::
+
+   ======= ==========================================================================
+   Cycle   Work
+   ======= ==========================================================================
+   0       ingress tag against the scoreboard, arbitration, issue register
+   1       address from the issue register to every bank's pins, SRAM read
+   2       read data (218 ps) into the bank's capture register at its pins
+   3, 4    crossbar into the lane registers, antennas 0 to 3 and then 4 to 7;
+           accumulator word to the accumulator and coefficient units in cycle 3
+   4 to 6  lane multipliers in three stages for each antenna group
+   7, 8    rounding and saturation of advanced samples, lane sums
+   4 to 10 bound B, divisor, divider, rounding
+   9, 10   forgetting update in two stages
+   11      write-back word assembly, registered beside each bank
+   12      SRAM write of state and accumulator words
+   ======= ==========================================================================
+
+Operations issue on a fixed phase every second cycle, and each writes 11 cycles
+after it reads. Reads therefore fall on odd cycles and writes on even ones, and a
+single-ported macro never sees a read and a write in one cycle. The scoreboard
+holds one slot for each operation between issue and write-back, six at four
+lanes. An operation on an entry that is in flight issues in the cycle of the
+earlier operation's write-back, whose result its read (one cycle later) sees.
+No bypass is needed.
+
+The state, coefficient and write-back buses are registered again beside each
+lane and each bank, so that no broadcast net spans the die in one cycle.
+
+4. Memories
+===========
+
+The twelve macros are the kit's ``fakeram_256x128`` and ``fakeram_256x64``.
+Bank b holds entries 256b to 256b + 255: the bank is entry[9:8] and the row is
+entry[7:0]. The macros are single-ported, without a write mask, so every write
+carries a whole word.
+
+.. table::
+
+   ===================================== ========================== =======
+   Content                               Macros per bank            Bits
+   ===================================== ========================== =======
+   state, eight samples of 24 bits       one 256x128, one 256x64    192
+   accumulators, coefficient, slot       one 256x128                128
+   ===================================== ========================== =======
+
+The accumulator word layout is given in the interface document, section 2.4.
+The macros have a typical view only, so their timing carries a 10% derate, and
+figures that rest on them are estimates.
+
+5. Size
+=======
+
+The plan below is the starting point. Synthesis counts the cells, and the
+measured count is recorded in the run table (runs/). It must stay well under
+the sign-off machine's limit of about 110,000 synthesized cells.
+
+.. table::
+
+   ============================================ ====================
+   Unit                                         Cells at four lanes
+   ============================================ ====================
+   lanes                                        4 x 13,000
+   coefficient and accumulator units            9,000
+   banks, crossbar and write-back               7,000
+   ingress, scoreboard, sequencer               3,000
+   egress FIFO                                  5,000
+   AHB-Lite, crossings, clock gates             4,000
+   total                                        about 80,000
+   ============================================ ====================
+
+About 10,000 to 11,000 of these are flip-flops.
+
+6. Timing budgets
+=================
+
+6.1 Register to register
+------------------------
+
+At 709 ps the setup uncertainty of 21 ps and the 5% late derate leave about
+655 ps. A flip-flop's clock-to-output and setup at SS take about 70 ps, so a
+stage has about 580 ps of logic and wire. Multipliers take three stages to
+leave slack for the Vt swap that follows closure.
+
+The known long paths and their budgets are listed below.
+
+.. table::
+
+   ======================================================= ===========================================
+   Path                                                    Budget
+   ======================================================= ===========================================
+   SRAM read into the capture register at the bank         218 ps, 240 ps with the 10% derate
+   capture register of the farthest bank to a lane         about 370 ps of wire plus a 4:1 and 2:1 mux
+   ingress tag compare, hold-off and issue                 six 10-bit compares, OR, select, in cycle 0
+   issue register to every bank's address pins             cycle 1 alone, about 400 ps of wire
+   divider stage                                           three 30-bit compare-subtract steps at most
+   ======================================================= ===========================================
+
+6.2 Ports
+---------
+
+Port budgets count from the mean clock arrival at the registers. The outside
+delay leaves the rest of the period, less the uncertainty, to the block.
+
+.. table::
+
+   ================ =========== ========== ===============================================
+   Port group       Clock       Outside    Inside
+   ================ =========== ========== ===============================================
+   ingress          core_clk    285 ps     403 ps, to the skid register at the west edge
+   egress           core_clk    355 ps     333 ps, from the FIFO register at the east edge
+   slot_strobe      core_clk    390 ps     298 ps, to the capture register at the south
+   core_rst_n       core_clk    100 ps     233 ps through egress_tvalid, 303 ps through
+                                           ingress_tready, 588 ps to the reset registers
+   AHB-Lite         ahb_hclk    900 ps     1,040 ps
+   ================ =========== ========== ===============================================
+
+The timing unit, the estimator and the weight engine are taken to drive the
+ports with a cell no stronger than BUFx2 and to present 5 fF, so the block is
+not timed against a kinder neighbour than the chip will give it. core_rst_n
+must be launched by a register beside the block's south edge (integration
+notes).
+
+6.3 Crossings
+-------------
+
+core_clk and ahb_hclk are asynchronous. Every crossing is a toggle handshake
+through a two-stage synchronizer, with its data held in a register while the
+request is open. Each crossing path is bounded by a maximum delay of one period
+of the receiving clock, with the clock latencies left out, and has no hold
+check.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The core is a 3:2 rectangle, wider than tall, sized for 62% utilization of cells
+and macros at synthesis. The macros take 14,045 um2 (eight of 16.72 x 84 um and
+four of 16.72 x 42 um). With about 14,000 um2 of cells the core is about 260 by
+173 um. The floorplan script derives the outline from the synthesized netlist,
+so the figure follows the measured area.
+
+7.2 Macros
+----------
+
+The north edge has no ports, so the macros stand along it in one row of ten
+columns, bank 0 at the west to bank 3 at the east. Eight columns are single
+256x128 macros, and two are stacks of two 256x64 macros (banks 0 and 1, and
+banks 2 and 3). The columns stand in five pairs whose pin edges face a shared
+channel of about 10 um, which gives 10 x 16.72 + 5 x 10 = 217 um. The macros'
+pins are all on one edge on M4, with read data at the bottom and the address,
+enables and clock at the top, so each pair is mirrored to face its channel and
+each capture register and clock pin stays short. The channels need room for
+about five hold buffers on each input pin. Signals may cross the macros on M5
+to M7.
+
+7.3 Placement regions
+---------------------
+
+The issue logic and scoreboard stand beside the ingress port at the west, the
+lanes in the middle band below the banks, the accumulator and coefficient units
+to their east, and the egress FIFO at the east edge. AHB-Lite and the crossings
+stand at the south. These follow from the ports and the data flow, and the
+placer is left to find them.
+
+7.4 Pins
+--------
+
+.. table::
+
+   ============================================================ =============
+   Ports                                                        Edge
+   ============================================================ =============
+   ingress_*                                                    west
+   egress_*                                                     east
+   ahb_*, slot_strobe, core_clk, core_rst_n, scan_*             south
+   ============================================================ =============
+
+core_clk enters at the middle of the south edge.
+
+7.5 Power grid
+--------------
+
+Signals route on M1 to M7. Power uses the M1 and M2 rails, horizontal M8 and
+vertical M9 straps, and stacked vias down to the rails and to the macros' M4
+pins. VDD and VSS are fed on M9 at the points of a 50 um bump array, not along
+whole straps. The static IR drop must stay within 2.5% per rail, with the macros
+at 2.0 mW (256x128) and 1.2 mW (256x64). The macros alone draw 20.8 mW.
+
+8. Clocks, power and test
+=========================
+
+8.1 Clock tree
+--------------
+
+core_clk is driven from the middle of the south edge to the die's center, from
+where one tree spans the die. The tree uses LVT buffers and clock gates, with
+SLVT near the root only where insertion needs it, and its wires are estimated
+on M5. Clock gates stand at one level, one for each register group, with an
+enable that already includes its unit's busy state, because a second level
+below the root would not fit the insertion limit. The SRAM clock pins are
+balanced with the flip-flops. Insertion is at most 380 ps and skew at most 60 ps
+at every corner. The fabric tree is small and separate.
+
+8.2 Power
+---------
+
+At idle (clock running, walk done, no traffic) no register group loads and no
+SRAM is enabled, so the standard-cell power at idle must stay within 15% of full
+load. At least 90% of flip-flops stand behind clock gates.
+
+8.3 Scan
+--------
+
+After the floorplan every flip-flop is replaced by its scan twin (SDFH). Sixteen
+chains are stitched by location after a first global placement. No chain
+crosses a clock domain, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. The clock gates' test enable is ``scan_en``. Scan
+shift runs both clocks at 200 MHz.
+
+8.4 Threshold voltages
+----------------------
+
+Synthesis uses RVT and LVT. SLVT is used only where timing repair needs it, on
+at most 28% of cells. After closure a Vt-swap ECO on the routed database raises
+RVT to at least 35% of cells, with no new setup or hold violation.
+
+9. Verification
+===============
+
+The interface document and a bit-exact SystemVerilog reference model come
+first. The self-checking testbench ``srstrack_tb`` is written from the
+interface document by another author than the RTL's and checks every egress
+beat against the model. Its runs cover a sustained workload with the two
+throughput figures, egress back-pressure, hold-off and repeated tags, stale
+tags, read-back, control changes, each reset alone and both together, and the
+arithmetic at its limits. The two fixed latencies are shown at the ports. The
+ordering of operations on one entry is model-checked (``make model``, see the
+protocol models document).
