@@ -10,53 +10,118 @@ Design review
 ===========
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second review of the plan followed. Each row
+requirements and the plan, and a second review of the plan followed. Rows 18
+and 19 came later, from the protocol models and from the coefficient unit's
+synthesis, and changed the specification in the same way. Each row
 gives a case in which the plan failed, its severity, the fix now in the
 specification, and the test or run that covers it. The column "Covered by"
 names a testbench run (``test=NAME``), a model or a flow stage, and says
 "open" where nothing has shown the fix yet.
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
 
-   === ============================================================ ======== ================================================================ ==========================================
-   #   Failing case                                                 Severity Fix                                                              Covered by
-   === ============================================================ ======== ================================================================ ==========================================
-   1   A write 12 cycles after a read, with an operation every       high     Write-back in cycle 12, 11 cycles after the read, so reads fall   bank assertion, pipeline model,
-       second cycle, lands on a bank in the cycle that a later                on odd and writes on even cycles                                  test=workload
-       operation reads it
-   2   Estimates accepted when a strobe arrives wait out the walk    high     ingress_tready falls after the strobe, accepted estimates are     message model, test=stale
-       and are then dropped or applied in the wrong slot                      issued, and the walk starts when none is left
-   3   Egress held back past the next strobe leaves the counter      high     Every strobe changes the counter, including an overrun, and the   test=backpressure
-       one slot behind for good                                               walk carries the slot that its strobe closed
-   4   core_rst_n alone resets the core's copies of the control      high     Either reset clears both halves of each crossing, and the        test=core_reset, test=ahb_reset
-       word while the registers keep theirs, and a handshake caught           control word is sent again when either reset ends
-       in reset is applied twice or lost
-   5   A reset passed through a synchronizer leaves a port ready     high     Each handshake output is held by its own reset input directly     test=core_reset, test=ahb_reset
-       for two cycles while the logic behind it is in reset
-   6   R = -2^23, P = 2^23 rounds to a coefficient of exactly -1,    medium   D = max(P, B), with B within 0.25% above abs(R) and a margin of   test=limits, model
-       and the bound max + min/2 shrinks ratios by up to 11.8%                2^-13, so rounding cannot reach one
-   7   At two lanes the write-back falls in cycle 15                 medium   Two-lane write-back in cycle 14, on an even cycle                 open: the block is built at four lanes
-   8   A read-back of an entry two cycles after its sounding         medium   A read-back passes the scoreboard compare and never writes        test=readback, pipeline model
-       writes the old word back and erases the sounding
-   9   A control change crosses at a cycle that the ports cannot     medium   Control is held in the core and applied at the end of the drain   test=control
-       see, so no model can match bit for bit
-   10  Twelve macros in twelve columns with six channels need        medium   Two stacks of two 256x64 macros give ten columns and five         floorplan check
-       260.6 um against a 255.8 um core                                       channels, about 217 um
-   11  An RVT tree with two levels of clock gates gives 410 to       medium   LVT clock cells, wires estimated on M5, one level of gates        open: clock tree stage
-       450 ps of insertion against 380 ps
-   12  The named registers alone come to about 8,300 flip-flops,     low      Flip-flop count and outline restated; the outline follows the    synthesis report
-       so the outline was understated                                         synthesized area
-   13  A zero coefficient at P = 0 keeps every entry sounded only    high     At P = 0 the coefficient is 0x7FFF + j0, which holds the state    test=limits
-       every fourth slot at zero for ever                                     exactly; the sweep writes the same coefficient
-   14  The update A + ((x - A) >>> 15) stalls far from x and         high     The shifted difference is rounded half up and k is limited to     test=limits, model
-       truncates, so large k gives wrong coefficients                         0 to 8, where the dead band is below 2^7
-   15  core_rst_n drives the handshake outputs but has no input      medium   core_rst_n has a 100 ps input budget, and the integration notes   sign-off timing (func mode)
-       budget, so it can be left unconstrained                                ask for its launching register beside the block
-   16  k or ENABLE changed at the strobe reaches estimates of the    medium   ENABLE and K take effect at the end of the drain and stay         test=control
-       closing slot still in the skid buffer                                  pending across an overrun strobe
-   17  HREADYOUT held low in reset breaks AHB-Lite, and a transfer   medium   HREADYOUT high and HRESP OKAY in reset; ahb_hresetn is the bus    test=ahb_reset
-       addressed to the block during its own reset is lost                    HRESETn, shared with the master, which drives IDLE until it ends
-   === ============================================================ ======== ================================================================ ==========================================
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A write 12 cycles after a read, with an operation every second cycle, lands on a bank in the cycle that a later operation reads it
+     - high
+     - Write-back 13 cycles after the read (cycle 14, set by the coefficient divider), so reads fall on odd and writes on even cycles
+     - bank assertion, pipeline model, test=workload
+   * - 2
+     - Estimates accepted when a strobe arrives wait out the walk and are then dropped or applied in the wrong slot
+     - high
+     - ingress_tready falls after the strobe, accepted estimates are issued, and the walk starts when none is left
+     - message model, test=stale
+   * - 3
+     - Egress held back past the next strobe leaves the counter one slot behind for good
+     - high
+     - Every strobe changes the counter, including an overrun, and the walk carries the slot that its strobe closed
+     - test=backpressure
+   * - 4
+     - core_rst_n alone resets the core's copies of the control word while the registers keep theirs, and a handshake caught in reset is applied twice or lost
+     - high
+     - Either reset clears both halves of each crossing, and the control word is sent again when either reset ends
+     - message model, test=core_reset, test=fabric_reset
+   * - 5
+     - A reset passed through a synchronizer leaves a port ready for two cycles while the logic behind it is in reset
+     - high
+     - Each handshake output is held by its own reset input directly
+     - test=core_reset, test=fabric_reset
+   * - 6
+     - R = -2^23, P = 2^23 rounds to a coefficient of exactly -1, and the bound max + min/2 shrinks ratios by up to 11.8%
+     - medium
+     - D = max(P, B), with B within 0.25% above abs(R) and a margin of 2^-13, so rounding cannot reach one
+     - coefficient unit bench, test=limits
+   * - 7
+     - At two lanes the write-back falls in cycle 15
+     - medium
+     - A two-lane write-back in cycle 14 was planned. With the 9-cycle coefficient it would fall in cycle 16, so two lanes would need a shorter divider
+     - open: the block is built at four lanes
+   * - 8
+     - A read-back of an entry two cycles after its sounding writes the old word back and erases the sounding
+     - medium
+     - A read-back passes the scoreboard compare and never writes
+     - pipeline model, test=readback
+   * - 9
+     - A control change crosses at a cycle that the ports cannot see, so no model can match bit for bit
+     - medium
+     - Control is held in the core and applied at the end of the drain
+     - test=control
+   * - 10
+     - Twelve macros in twelve columns with six channels need 260.6 um against a 255.8 um core
+     - medium
+     - Two stacks of two 256x64 macros give ten columns and five channels, about 217 um
+     - floorplan check
+   * - 11
+     - An RVT tree with two levels of clock gates gives 410 to 450 ps of insertion against 380 ps
+     - medium
+     - LVT clock cells, wires estimated on M5, one level of gates
+     - open: clock tree stage
+   * - 12
+     - The named registers alone come to about 8,300 flip-flops, so the outline was understated
+     - low
+     - Flip-flop count and outline restated, and the outline follows the synthesized area
+     - synthesis report
+   * - 13
+     - A zero coefficient at P = 0 keeps an entry sounded only every fourth slot at zero for ever
+     - high
+     - At P = 0 the coefficient is 0x7FFF + j0, which holds the state exactly, and the sweep writes the same coefficient
+     - coefficient unit bench, test=limits
+   * - 14
+     - The update A + ((x - A) >>> 15) stalls far from x and truncates, so large k gives wrong coefficients
+     - high
+     - The shifted difference is rounded half up and k is limited to 0 to 8, where the dead band is below 2^7
+     - accumulator unit bench, test=limits
+   * - 15
+     - core_rst_n drives the handshake outputs but has no input budget, so it can be left unconstrained
+     - medium
+     - core_rst_n has a 100 ps input budget, and the integration notes ask for its launching register beside the block
+     - sign-off timing in functional mode
+   * - 16
+     - k or ENABLE changed at the strobe reaches estimates of the closing slot still in the skid buffer
+     - medium
+     - ENABLE and K take effect at the end of the drain and stay pending across an overrun strobe
+     - test=control
+   * - 17
+     - HREADYOUT held low in reset breaks AHB-Lite, and a transfer addressed to the block during its own reset is lost
+     - medium
+     - HREADYOUT high and HRESP OKAY in reset, and ahb_hresetn is the bus HRESETn, shared with the master, which drives IDLE until it ends
+     - test=fabric_reset
+   * - 18
+     - ahb_hresetn during a read-back lets the old result land as the answer to the next RB_ENTRY write
+     - medium
+     - ahb_hresetn cancels the read-back, and the core drops its request or result
+     - message model
+   * - 19
+     - The coefficient unit with seven cycles of latency missed 709 ps by 150 to 330 ps
+     - high
+     - Nine cycles for the coefficient and the write-back in cycle 14, within the limit of 14
+     - coefficient unit synthesis
 
 2. Checked and found to close
 =============================

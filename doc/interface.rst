@@ -182,7 +182,7 @@ rounding of 3.2 returns every 12-bit sample exactly), so that a first estimate
 survives until a later sounding can correlate with it.
 
 Otherwise the divisor is D = max(P, B), where B is an upper bound of the
-magnitude of R. With u = max(|RI|, |RQ|) and v = min(|RI|, |RQ|),
+magnitude of R. With u = max(abs(RI), abs(RQ)) and v = min(abs(RI), abs(RQ)),
 
    B = floor(max_j(u * Cj + v * Sj) / 4096) + floor(u / 4096) + 2
 
@@ -204,7 +204,7 @@ t = (2j + 1) pi / 64, divided by cos(pi / 64) and rounded up.
    7   3039   2755
    === ====== ======
 
-B exceeds |R| by at least u/4096 and, for |R| above 4,096, by at most 0.22%.
+B exceeds abs(R) by at least u/4096 and, for abs(R) above 4,096, by at most 0.22%.
 The coefficient is
 
    CI = floor((RI * 2^16 + D) / (2 D))
@@ -291,7 +291,7 @@ sweep takes effect at once.
 
 The block is built with four lanes. An operation issues at most every second
 cycle, on a fixed phase. Each operation reads its entry in the cycle after it
-issues and writes it back 12 cycles after it issues.
+issues and writes it back 14 cycles after it issues.
 
 .. table::
 
@@ -299,10 +299,10 @@ issues and writes it back 12 cycles after it issues.
    Figure                                                  Value
    ======================================================= =============
    operations per cycle, at most                           1/2
-   read to write-back, SRAM read and write included        12 cycles
+   read to write-back, SRAM read and write included        14 cycles
    1,024 distinct estimates accepted back to back          at most 2,080 cycles
    strobe sampled to the walk's TLAST beat accepted        at most 2,080 cycles
-   repeated estimates of one entry, steady state           one every 12 cycles
+   repeated estimates of one entry, steady state           one every 14 cycles
    ======================================================= =============
 
 The walk figure holds with egress_tready high and no other traffic. The
@@ -317,7 +317,7 @@ operation in flight, and the issue decision is made in the same cycle. An
 estimate whose entry is in flight waits in the ingress register. It issues in
 the cycle in which the earlier operation on that entry writes back, or at the
 next issue phase after it, so that its read sees the written word. A stream of
-estimates for a single entry is therefore accepted at exactly one beat every 12
+estimates for a single entry is therefore accepted at exactly one beat every 14
 cycles once the skid buffer is full.
 
 4.8 Egress
@@ -446,8 +446,12 @@ the other domain, and the clearing of both halves of each crossing.
 While ahb_hresetn is low, ahb_hreadyout is high and ahb_hresp is OKAY, as
 AHB-Lite requires of a slave. ahb_hresetn is the bus reset, shared with the
 master, which drives IDLE transfers until it ends. ahb_hresetn clears RB_DATA
-to zero. A read-back under way when core_rst_n is asserted is abandoned: RB_BUSY
-clears once CORE_RESET is seen, and RB_DATA keeps its old contents.
+to zero and cancels a read-back under way: the core drops the request if it has
+not issued, and its result if it has, so no result reaches the registers after
+the reset. A read-back under way when core_rst_n is asserted is abandoned:
+RB_BUSY clears once CORE_RESET is seen, and RB_DATA then holds either its old
+contents or the whole result, if the result had already entered the crossing.
+A walk cut by core_rst_n ends without a TLAST beat.
 
 In the first cycle after core_rst_n rises the ports behave as in any cycle of
 the clearing sweep. In the first cycle after ahb_hresetn rises an access is

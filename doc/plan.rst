@@ -59,10 +59,11 @@ stand behind wrappers (``sram_256x128``, ``sram_256x64``, ``clock_gate``,
 
 ``LANES`` sets the number of lanes, 4 as built and 2 as the accepted lower
 value. An entry spends N = 8 / LANES cycles in the lanes, operations issue every
-N cycles, and the write-back falls in cycle 8 + N + 2 (12 at four lanes, 14 at
-two). The throughput goals of the interface document are for four lanes. At two
-lanes they would double to about 4,110 cycles and the limits would change with
-the lane count.
+N cycles, and the write-back falls in cycle 14 at four lanes. The throughput
+goals of the interface document are for four lanes. At two lanes they would
+double to about 4,110 cycles, and the write-back would fall in cycle 16, past the
+limit of 14 cycles from read to write-back, so two lanes would need a shorter
+coefficient divider.
 
 3. Pipeline
 ===========
@@ -83,17 +84,25 @@ at four lanes, counted from issue.
            accumulator word to the accumulator and coefficient units in cycle 3
    4 to 6  lane multipliers in three stages for each antenna group
    7, 8    rounding and saturation of advanced samples, lane sums
-   4 to 10 bound B, divisor, divider, rounding
+   4 to 12 bound B in two stages, divisor, divider, rounding
    9, 10   forgetting update in two stages
-   11      write-back word assembly, registered beside each bank
-   12      SRAM write of state and accumulator words
+   13      write-back word assembly, registered beside each bank
+   14      SRAM write of state and accumulator words
    ======= ==========================================================================
 
-Operations issue on a fixed phase every second cycle, and each writes 11 cycles
-after it reads. Reads therefore fall on odd cycles and writes on even ones, and a
-single-ported macro never sees a read and a write in one cycle. The scoreboard
-holds one slot for each operation between issue and write-back, six at four
-lanes. An operation on an entry that is in flight issues in the cycle of the
+Operations issue on a fixed phase every second cycle, and each writes 13 cycles
+after it reads, so the read-to-write-back takes 14 cycles with the SRAM read and
+write included, the limit of the requirements. Reads fall on odd cycles and
+writes on even ones, and a single-ported macro never sees a read and a write in
+one cycle. The scoreboard holds one slot for each operation between issue and
+write-back, seven at four lanes.
+
+The coefficient sets the length. At SS one 30-bit compare-subtract step of the
+divider takes about 300 ps, so a stage holds two of them, and the bound B needs
+two stages for its eight projections. Nine cycles from the accumulator word to
+the coefficient leave each stage about 10% of the period to spare. A design
+with seven cycles, which gave a write-back in cycle 12, missed timing by 150 to
+330 ps (runs/ record of the coefficient unit). An operation on an entry that is in flight issues in the cycle of the
 earlier operation's write-back, whose result its read (one cycle later) sees.
 No bypass is needed.
 
@@ -166,7 +175,7 @@ The known long paths and their budgets are listed below.
    capture register of the farthest bank to a lane         about 370 ps of wire plus a 4:1 and 2:1 mux
    ingress tag compare, hold-off and issue                 six 10-bit compares, OR, select, in cycle 0
    issue register to every bank's address pins             cycle 1 alone, about 400 ps of wire
-   divider stage                                           three 30-bit compare-subtract steps at most
+   divider stage                                           two 30-bit compare-subtract steps at most
    ======================================================= ===========================================
 
 6.2 Ports
