@@ -332,7 +332,8 @@ word on the port stays unchanged until it is accepted.
 ============
 
 The registers sit on ahb_hclk. Only 32-bit accesses (ahb_hsize = 2) to
-word-aligned addresses are allowed. Any other size gets an ERROR response.
+word-aligned addresses are allowed. Any other size, and any unaligned address,
+gets an ERROR response.
 Addresses that the map does not list read as zero and ignore writes, with an
 OKAY response. A response is OKAY with no wait state unless this section says
 otherwise. An ERROR response has two cycles, the first with ahb_hreadyout low.
@@ -443,8 +444,9 @@ They may be asserted alone or together, in any order.
 The minimum lengths cover the two-stage synchronizer that carries each reset into
 the other domain, and the clearing of both halves of each crossing.
 
-While ahb_hresetn is low, ahb_hreadyout is high and ahb_hresp is OKAY, as
-AHB-Lite requires of a slave. ahb_hresetn is the bus reset, shared with the
+From the first ahb_hclk edge at which ahb_hresetn is sampled low until it
+ends, ahb_hreadyout is high and ahb_hresp is OKAY, as AHB-Lite requires of a
+slave. Both come from registers, so the reset input has no path to an output. ahb_hresetn is the bus reset, shared with the
 master, which drives IDLE transfers until it ends. ahb_hresetn clears RB_DATA
 to zero and cancels a read-back under way: the core drops the request if it has
 not issued, and its result if it has, so no result reaches the registers after

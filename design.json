@@ -1,0 +1,45 @@
+{
+  "top": "srstrack",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/lane.sv",
+    "rtl/accumulator.sv",
+    "rtl/coefficient.sv",
+    "rtl/estimate_buffer.sv",
+    "rtl/ingress.sv",
+    "rtl/scoreboard.sv",
+    "rtl/sequencer.sv",
+    "rtl/bank.sv",
+    "rtl/crossbar.sv",
+    "rtl/egress.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/cdc.sv",
+    "rtl/srstrack.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "ahb_hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "srstrack_tb",
+    "files": ["tb/srstrack_model.sv", "tb/srstrack_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/srstrack_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/srstrack/setup.tcl", "sdc": ["constraints/srstrack.func.sdc"]},
+  "goal": {"figure": "bench_walk_cycles", "claimed": 2080},
+  "lineage": {"kind": "own", "documents": []}
+}
