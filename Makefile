@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build of the srstrack level
+# ----------------------------------------------------------------------------
+
+LEVEL     := srstrack
+THREADS   ?= 4
+BUILD     ?= build
+OUT       := $(BUILD)/$(LEVEL)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# design.json lists the RTL once for synthesis, the bench and sign-off
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+SDC_FUNC   := constraints/$(LEVEL).func.sdc
+SDC_SHIFT  := constraints/$(LEVEL).shift.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+SETUP      := flow/$(LEVEL)/setup.tcl
+FLOW_LIB   := $(wildcard flow/lib/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and the tool's version, and is
+# rewritten only when that changes. Stages depend on their stamps, so they
+# are redone when the content of an input changes, not its date.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# The log's last lines are shown when a step fails.
+define logged
+	$(1) > $(2) 2>&1 || { tail -n 25 $(2); exit 1; }
+endef
+
+.PHONY: all synth floorplan place picture check-floorplan early clean FORCE
+
+all: place
+
+$(BUILD):
+	@test -d $@ || mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_OUT := $(OUT)/synth
+
+$(SYNTH_OUT)/inputs.sha: FORCE | $(BUILD)
+	$(call stamp,$@,$(RTL) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) tools/synth.tcl,$(SYNTH_VERSION))
+
+$(SYNTH_OUT)/$(LEVEL).v: $(SYNTH_OUT)/inputs.sha
+	cp $(SDC_FUNC) $(SYNTH_OUT)/$(LEVEL).sdc
+	$(call logged,SYNTH_SETUP=$(SETUP) SYNTH_OUT=$(SYNTH_OUT) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) $(SYNTH_RUN),$(SYNTH_OUT)/synth.log)
+	@cat $(SYNTH_OUT)/synth_summary.rpt
+
+synth: $(SYNTH_OUT)/$(LEVEL).v
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+FLOW_ENV := FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) FLOW_SDC=$(SDC_FUNC) \
+            FLOW_NETLIST=$(SYNTH_OUT)/$(LEVEL).v FLOW_HOOKS=$(PNR_HOOKS)
+
+$(OUT)/floorplan.sha: $(SYNTH_OUT)/$(LEVEL).v FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/floorplan.tcl,$(PNR_VERSION))
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.sha
+	$(call logged,$(FLOW_ENV) $(PNR_RUN) flow/$(LEVEL)/floorplan.tcl,$(OUT)/floorplan.log)
+	@cat $(OUT)/floorplan.rpt
+
+floorplan: $(OUT)/floorplan.odb
+
+$(OUT)/place.sha: $(OUT)/floorplan.odb FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/place.tcl,$(PNR_VERSION))
+
+$(OUT)/placed.odb: $(OUT)/place.sha
+	$(call logged,$(FLOW_ENV) $(PNR_RUN) flow/$(LEVEL)/place.tcl,$(OUT)/place.log)
+	@cat $(OUT)/place.rpt
+
+place: $(OUT)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Views and checks
+# ----------------------------------------------------------------------------
+
+$(OUT)/placed.png: $(OUT)/placed.odb flow/lib/picture.tcl
+	$(call logged,FLOW_SETUP=$(SETUP) PICTURE_DEF=$(OUT)/placed.def PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl,$(OUT)/picture.log)
+
+picture: $(OUT)/placed.png
+
+check-floorplan: $(OUT)/placed.odb
+	CHECK_SETUP=$(SETUP) CHECK_DEF=$(OUT)/placed.def CHECK_NETLIST=$(SYNTH_OUT)/$(LEVEL).v \
+	  $(PNR_RUN) scripts/check_floorplan.tcl
+
+early: $(OUT)/placed.odb
+	signoff run signoff/$(LEVEL).toml --early $(OUT)/placed.def
+
+clean:
+	rm -rf $(OUT)

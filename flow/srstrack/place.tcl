@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Placement, scan chains and repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] ../lib/stage.tcl]
+source [file join [file dirname [info script]] ../lib/scan.tcl]
+source [file join [file dirname [info script]] ../lib/vt.tcl]
+
+load_stage floorplan
+set block [block]
+run_hook place
+
+# ----------------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Flops are sorted by the port that clocks them. A synchronizer's first
+# stage travels with the stage that it feeds, so that no chain ends on it.
+set domains {}
+set followers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match $sync_first_stage [$inst getName]]} {
+    set next [next_stage $inst]
+    if {$next eq ""} { error "no second stage behind [$inst getName]" }
+    dict set followers $next $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match $sync_first_stage [$inst getName]]} continue
+  set unit [list $inst]
+  if {[dict exists $followers $inst]} { set unit [list [dict get $followers $inst] $inst] }
+  set port [clock_port $inst]
+  if {$port ni {core_clk ahb_hclk}} { error "[$inst getName] is clocked from '$port'" }
+  dict lappend domains $port $unit
+}
+
+# The last chains hold the ahb_hclk flops, the others the core_clk flops.
+set core_chains [expr {$scan_chains - $scan_ahb_chains}]
+set chains [concat [order_chains [dict get $domains core_clk] $core_chains] \
+                   [order_chains [dict get $domains ahb_hclk] $scan_ahb_chains]]
+set index 0
+set lengths {}
+foreach flops $chains {
+  stitch_chain $block $flops $index
+  lappend lengths [llength $flops]
+  incr index
+}
+puts "scan chains: $lengths"
+
+# scan ports move next to the ends of their chains
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# scan_en gets its buffer tree here, with the other high-fanout nets
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+repair_timing -setup
+cap_slvt $slvt_cap $slvt_margin
+detailed_placement
+check_placement
+
+save_stage placed
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+# Functional mode, with ideal clocks: scan enable is held low again.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+set report [open $build_dir/place.rpt w]
+puts $report [format "%-20s %10d"   cells         $cells]
+puts $report [format "%-20s %10.3f" slvt_share    [expr {double($slvt) / $cells}]]
+puts $report [format "%-20s %10.3f" slvt_limit    $slvt_limit]
+puts $report [format "%-20s %10.1f" cell_area_um2 $cell_area]
+puts $report [format "%-20s %10.3f" utilization   [expr {($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-20s %10.1f" wns_ps        [worst_slack -max]]
+puts $report [format "%-20s %10.1f" tns_ps        [total_negative_slack -max]]
+puts $report [format "%-20s %10s"   scan_chains   [join $lengths ,]]
+close $report
+
+# worst 20 paths of any group, for the RTL
+set paths [open $build_dir/place_paths.rpt w]
+puts $paths [format "%-60s %-60s %9s %9s %9s" startpoint endpoint arrival required slack]
+foreach path [lrange [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] 0 19] {
+  puts $paths [format "%-60s %-60s %9.1f %9.1f %9.1f" \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property $path arrival] [get_property $path required] [get_property $path slack]]
+}
+close $paths
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance} > $build_dir/place_worst.rpt

@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# setup.tcl  Settings of the srstrack level
+# ----------------------------------------------------------------------------
+
+set design    srstrack
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir   $platform/lib/NLDM
+set lef_dir   $platform/lef
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# SS corner (0.63 V, 100 C). RVT and LVT serve synthesis, and SLVT joins in
+# layout for repair only.
+proc corner_libs {corner flavours} {
+  global lib_dir
+  set files {}
+  foreach flavour $flavours {
+    foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${kind}_${flavour}VT_${corner}_nldm_${date}.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+set synth_flavours  {R L}
+set layout_flavours {R L SL}
+set macro_masters   {fakeram_256x128 fakeram_256x64}
+set macro_libs      [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour $layout_flavours { string cat $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+
+# Small cells crowd the pins of ASAP7 rows. DFFHQx4 and the other flops
+# listed have no scan twin, and the only clock gate is ICGx2 in LVT.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+  ICGx1_* ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8*
+  ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL
+}
+set clock_gate_master ICGx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization   0.62
+set aspect        1.5
+set core_margin   2.16
+set site_width    0.054
+set row_height    0.27
+
+# Macro row along the north edge, west to east. Each column is a list of
+# {master bank role} from the bottom up. The left column of each pair turns
+# its pins east, the right one west, so that every pair shares a channel.
+set macro_columns {
+  {{fakeram_256x128 0 accumulator}}
+  {{fakeram_256x128 0 state}}
+  {{fakeram_256x64 1 state} {fakeram_256x64 0 state}}
+  {{fakeram_256x128 1 state}}
+  {{fakeram_256x128 1 accumulator}}
+  {{fakeram_256x128 2 accumulator}}
+  {{fakeram_256x128 2 state}}
+  {{fakeram_256x64 2 state} {fakeram_256x64 3 state}}
+  {{fakeram_256x128 3 state}}
+  {{fakeram_256x128 3 accumulator}}
+}
+set channel_width 10.044
+set macro_pitch_y 0.048
+
+# Bank index and role are read from the macro's instance name.
+set bank_pattern        {bank[^0-9]*([0-9]+)}
+set accumulator_pattern {acc}
+
+# Rows keep this far from macros. The channels get no rows, because no M9
+# strap would feed them, and their buffers stand at the mouths.
+set halo_x 5.40
+set halo_y 2.16
+
+# soft blockage reaching below each channel
+set channel_mouth 5.4
+
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_h M4
+set pin_layer_v M5
+set west_pins   {ingress_*}
+set east_pins   {egress_*}
+set south_pins  {ahb_* slot_strobe core_clk core_rst_n ahb_hclk ahb_hresetn scan_*}
+set middle_pin  core_clk
+
+# ----------------------------------------------------------------------------
+# Layers and power grid
+# ----------------------------------------------------------------------------
+
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set top_signal    M7
+
+# Resistance of the thick layers, which the platform leaves out.
+set thick_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# M9 straps stand close enough that every macro column sees both nets.
+set rail_width    0.018
+set strap_width   1.6
+set strap_spacing 1.6
+set strap_pitch   10.8
+set cut_pitch_top 0.114
+
+# Each M8 strap lies over a rail of its own net and clears the rails of the
+# other net, whose stacks to M9 must pass it. VSS comes first on a VSS rail
+# and VDD three rails higher.
+set upper_width   0.288
+set upper_spacing 0.522
+set upper_pitch   5.4
+set upper_offset  2.7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains       16
+set scan_ahb_chains   1
+set scan_twins        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage  *first_stage*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.70
+
+# SLVT may reach 28% of the cells. Placement leaves it a point below, for
+# the clock tree and later repair, and takes back only cells with slack.
+set slvt_limit    0.28
+set slvt_cap      0.27
+set slvt_margin   20
