@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 LEVEL     := srstrack
-THREADS   ?= 4
+THREADS   ?= 8
 BUILD     ?= build
 OUT       := $(BUILD)/$(LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
@@ -74,7 +74,7 @@ FLOW_ENV := FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) FLOW_SDC=$(SDC_FUNC) \
             FLOW_NETLIST=$(SYNTH_OUT)/$(LEVEL).v FLOW_HOOKS=$(PNR_HOOKS)
 
 $(OUT)/floorplan.sha: $(SYNTH_OUT)/$(LEVEL).v FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/floorplan.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/floorplan.tcl,$(PNR_VERSION) threads $(THREADS))
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.sha
 	$(call logged,$(FLOW_ENV) $(PNR_RUN) flow/$(LEVEL)/floorplan.tcl,$(OUT)/floorplan.log)
@@ -83,7 +83,7 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.sha
 floorplan: $(OUT)/floorplan.odb
 
 $(OUT)/place.sha: $(OUT)/floorplan.odb FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/place.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/place.tcl $(wildcard $(PNR_HOOKS)/*.tcl),$(PNR_VERSION) threads $(THREADS))
 
 $(OUT)/placed.odb: $(OUT)/place.sha
 	$(call logged,$(FLOW_ENV) $(PNR_RUN) flow/$(LEVEL)/place.tcl,$(OUT)/place.log)
@@ -110,3 +110,42 @@ early: $(OUT)/placed.odb
 
 clean:
 	rm -rf $(OUT)
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+
+.PHONY: unit bench mutants coverage model test signoff-function
+
+unit:
+	UNIT_BUILD_DIR=$(abspath $(BUILD))/unit tests/unit/run.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(THREADS)
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage -j $(THREADS)
+
+# the protocol models run outside CI
+model:
+	MODEL_BUILD=$(abspath $(BUILD))/models models/run.sh
+
+# the test command of the README, which CI runs
+TEST_STEPS := unit bench mutants place check-floorplan early picture
+
+test:
+	scripts/run_steps.sh $(TEST_STEPS)
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# doc/figures/placed.png is made here and committed
+figures: $(OUT)/placed.odb flow/lib/picture.tcl
+	FLOW_SETUP=$(SETUP) PICTURE_DEF=$(OUT)/placed.def PICTURE_PNG=doc/figures/placed.png PICTURE_WIDTH=560 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl > $(OUT)/figures.log 2>&1
