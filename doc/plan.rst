@@ -151,7 +151,15 @@ the sign-off machine's limit of about 110,000 synthesized cells.
    total                                        about 80,000
    ============================================ ====================
 
-About 10,000 to 11,000 of these are flip-flops.
+About 10,000 to 11,000 of these were planned as flip-flops.
+
+The first full synthesis (run r02) gave 63,643 cells with 13,130 flip-flops.
+The lanes came to about 6,800 cells each, half the plan, and the flip-flops
+exceed the plan because the estimate buffer, the scoreboard and the write-back
+queues hold each operation's words until its write-back. The planned size is
+therefore corrected to about 64,000 cells at four lanes. Nothing is added to
+reach the earlier figure, and four lanes stay, since two would miss the
+throughput goals.
 
 6. Timing budgets
 =================
