@@ -74,7 +74,13 @@ cap_slvt $slvt_cap $slvt_margin
 detailed_placement
 check_placement
 
+# supplies in one piece, macros included
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 save_stage placed
+write_verilog $build_dir/placed.v
 
 # ----------------------------------------------------------------------------
 # Report
