@@ -89,7 +89,7 @@ module srstrack_tb;
 
     // Eight fabric cycles of crossing plus the core's own capture. Control
     // writes and strobes closer than this have no defined order, so the bench
-    // refuses to make them.
+    // refuses to make them outside the load race, which accepts either order.
     localparam real ControlReach = 24.0;
 
     // STATUS and COUNTS refresh within 16 fabric cycles, so a field is
@@ -274,7 +274,8 @@ module srstrack_tb;
     int read_backs;
 
     // monitor flags for the drivers
-    bit ingress_accepted_now;
+    bit  ingress_accepted_now;
+    real last_core_edge;
 
     // egress protocol
     bit           previous_valid;
@@ -630,6 +631,7 @@ module srstrack_tb;
       egress_tdata   = data;
       egress_tlast   = last;
       core_cycle++;
+      last_core_edge       = $realtime;
       ingress_accepted_now = 1'b0;
 
       if (core_reset_applied) begin
@@ -977,6 +979,28 @@ module srstrack_tb;
       overrun            = 1'b0;
       overrun_clear_time = $realtime;
       overrun_changed    = $realtime + ControlReach;
+    endtask
+
+    // SLOT_LOAD and CTRL in consecutive data phases
+    task write_load_then_control(logic [9:0] value);
+      ahb_result_t result;
+      int          load_id;
+      int          control_id;
+      load_id    = ahb_post(1'b1, AddressSlotLoad, {22'h0, value}, 3'd2);
+      control_id = ahb_post(1'b1, AddressControl, {24'h0, reg_k[3:0], 3'b000, reg_enable}, 3'd2);
+      ahb_wait(load_id, result);
+      if (result.lost || result.error) begin
+        fail("SLOT_LOAD write ahead of a CTRL write not taken");
+      end
+      ahb_wait(control_id, result);
+      if (result.lost || result.error) begin
+        fail("CTRL write behind a SLOT_LOAD write not taken");
+      end
+      reg_slot_load = value;
+      load_pending  = 1'b1;
+      load_value    = value;
+      load_time     = $realtime;
+      control_sent($realtime);
     endtask
 
     task check_control(string where);
@@ -1345,6 +1369,59 @@ module srstrack_tb;
       if (!overrun) begin
         fail($sformatf("%s: strobe during a walk was not taken as an overrun", where));
       end
+    endtask
+
+    // stall the walk at its first words so that every strobe overruns
+    task hold_walk(string where);
+      sink_hold = 1'b1;
+      closing_strobe(where);
+      while (!walk_output_seen) begin
+        core_step();
+      end
+    endtask
+
+    // A fabric edge that follows a core edge by phase to phase + width, so
+    // that writes can be placed anywhere in the core period.
+    task fabric_edge_at(real phase, real width);
+      real offset;
+      do begin
+        @(posedge bus.ahb_hclk);
+        offset = $realtime - last_core_edge;
+      end while (offset < phase || offset >= phase + width);
+    endtask
+
+    // A load written this close to a strobe may land at that strobe or at the
+    // next one. Nothing else is allowed, so the bench reads the counter after
+    // both and follows it.
+    task race_load(logic [9:0] value, real phase, int delay);
+      logic [31:0] status;
+      real         written;
+      real         settled;
+      string       where;
+      where = $sformatf("counter load %0d core cycles before a strobe", delay);
+      fabric_edge_at(phase, core_period / 8.0);
+      ahb_write(AddressSlotLoad, {22'h0, value});
+      written       = $realtime;
+      reg_slot_load = value;
+      control_sent(written);
+      core_step(delay);
+      overrun_strobe(where);
+      while ($realtime - written < 2.0 * ControlReach) begin
+        core_step();
+      end
+      overrun_strobe(where);
+      settled = $realtime + StatusSettle + 10.0;
+      while ($realtime < settled) begin
+        core_step();
+      end
+      ahb_read(AddressStatus, status);
+      if (status[25:16] !== value && status[25:16] !== value + 10'd1) begin
+        fail($sformatf("%s: STATUS.SLOT reads %0d after two strobes, expected %0d or %0d", where, status[25:16],
+                       value, value + 10'd1));
+      end else if (delay * core_period >= ControlReach && status[25:16] !== value + 10'd1) begin
+        fail($sformatf("%s: load missed the first strobe", where));
+      end
+      model.slot_counter = status[25:16];
     endtask
 
     task core_reset(int cycles);
@@ -1882,6 +1959,27 @@ module srstrack_tb;
       wait_walk(6000, "load during a walk");
       slot_of(60, 0, "load after a walk");
       settle_and_check("counter loads");
+
+      // load and CTRL back to back
+      hold_walk("back-to-back writes");
+      for (int trial = 0; trial < 12; trial++) begin
+        fabric_edge_at(trial * core_period / 12.0, core_period / 12.0);
+        write_load_then_control(10'(10'h2C3 + 10'h51 * trial));
+        while ($realtime - load_time < ControlReach + 2.0) begin
+          core_step();
+        end
+        overrun_strobe("load and CTRL back to back");
+        settle_and_check($sformatf("load and CTRL back to back, trial %0d", trial));
+      end
+
+      // load racing a strobe
+      for (int trial = 0; trial < 26; trial++) begin
+        race_load(10'(10'h0A7 + 10'h3B * trial), (trial / 13) * core_period / 2.0,
+                  (trial % 13 == 12) ? 36 : trial % 13);
+      end
+      sink_hold = 1'b0;
+      wait_walk(6000, "held walk");
+      settle_and_check("after load races");
 
       // OVERRUN set and cleared
       closing_strobe("overrun walk");
