@@ -329,3 +329,13 @@ tags, read-back, control changes, each reset alone and both together, and the
 arithmetic at its limits. The two fixed latencies are shown at the ports. The
 ordering of operations on one entry is model-checked (``make model``, see the
 protocol models document).
+
+Two mutants of the sign-off mutant check survive the testbench, and neither is
+tested, because no behaviour that the interface document specifies tells it
+apart from the design. One (``cdc.status_sent`` bit 32 held high) only fails to
+refresh STATUS and COUNTS when the sole change since the last status word is
+bit 3 of WALKS rising, which needs eight walks without a status handshake, so
+ahb_hclk would have to stop. The other (``cdc.control_pending`` held high) sends
+the unchanged control word again without end, which only lengthens the
+crossing's latency within the stated bound of eight ahb_hclk cycles.
+
