@@ -19,3 +19,5 @@ SYNTH_RUN     = gatesyn tools/synth.tcl
 PNR_VERSION = $(shell laypnr --version)
 PNR_RUN     = laypnr -threads $(THREADS) -no_init -exit
 PNR_HOOKS   = tools/hooks
+
+include tools/checks.mk
