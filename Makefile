@@ -149,3 +149,43 @@ test:
 figures: $(OUT)/placed.odb flow/lib/picture.tcl
 	FLOW_SETUP=$(SETUP) PICTURE_DEF=$(OUT)/placed.def PICTURE_PNG=doc/figures/placed.png PICTURE_WIDTH=560 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl > $(OUT)/figures.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Scan and reset checks
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-check xcheck
+
+# The kit models only its RVT cells. The LVT and SLVT cells get shells
+# around them, and the clock gate and the SRAMs use the testbench models.
+ASAP7_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_OUT      := $(OUT)/scan
+SCAN_NETLIST  ?= $(OUT)/placed.v
+SCAN_DEF      ?= $(OUT)/placed.def
+OWN_MODELS    := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+
+# Lengths and inversions come from the DEF and the shift runs on the
+# netlist, so a netlist that differs from its layout fails.
+scan-check: place
+	@mkdir -p $(SCAN_OUT)
+	python3 tests/scan/chains.py $(SCAN_DEF) $(SCAN_OUT)/chains.txt
+	python3 tests/scan/cells.py $(SCAN_NETLIST) $(SCAN_OUT)/cells.v \
+	  $(wildcard $(ASAP7_MODELS)/asap7sc7p5t_*.v) --own ICGx2_ASAP7_75t_L
+	@status=0; \
+	$(call CHECK_SIM_NETLIST,scan_tb) $(wildcard $(ASAP7_MODELS)/asap7sc7p5t_*.v) $(ASAP7_MODELS)/empty.v \
+	  $(SCAN_OUT)/cells.v $(OWN_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv \
+	  +chains=$(SCAN_OUT)/chains.txt > $(SCAN_OUT)/scan.log 2>&1 || status=1; \
+	grep -E '^chain|passed,' $(SCAN_OUT)/scan.log || tail -n 25 $(SCAN_OUT)/scan.log; \
+	exit $$status
+
+XCHECK_OUT := $(BUILD)/xcheck
+XCHECK_RTL ?= $(RTL)
+
+# four states from power-up, both resets at their minimum lengths
+xcheck:
+	@mkdir -p $(XCHECK_OUT)
+	@status=0; \
+	$(call CHECK_SIM,xcheck_tb) $(OWN_MODELS) $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv \
+	  > $(XCHECK_OUT)/xcheck.log 2>&1 || status=1; \
+	cat $(XCHECK_OUT)/xcheck.log; \
+	exit $$status

@@ -209,8 +209,28 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Synthesis ties the test enable of the clock gates that it infers low, which
+# would stop their registers in shift. Each gate's SE goes to scan_en, and a
+# tie cell left driving nothing is removed.
+set retied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set old_net [$test_pin getNet]
+  if {$old_net eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr retied
+  if {$old_net eq "NULL" || [llength [$old_net getITerms]] > 1} continue
+  foreach iterm [$old_net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $old_net
+}
 global_connect
 puts "scan flops: $swapped"
+puts "clock gates tied to scan_en: $retied"
 
 save_stage floorplan
 
