@@ -136,7 +136,7 @@ model:
 	MODEL_BUILD=$(abspath $(BUILD))/models models/run.sh
 
 # the test command of the README, which CI runs
-TEST_STEPS := unit bench mutants place check-floorplan early picture
+TEST_STEPS := unit bench mutants xcheck place check-floorplan scan-check early picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
