@@ -4,8 +4,9 @@
 
 module coefficient_tb;
 
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 9;
   localparam int RANDOM_OPERATIONS = 200000;
+  localparam int BACK_TO_BACK_OPERATIONS = 50000;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
@@ -94,11 +95,39 @@ module coefficient_tb;
     return $urandom_range(1, 0) == 1 ? -value : value;
   endfunction
 
+  function automatic longint largest_projection(longint ri, longint rq);
+    longint magnitude_i;
+    longint magnitude_q;
+    longint u;
+    longint v;
+    longint best;
+    magnitude_i = ri < 0 ? -ri : ri;
+    magnitude_q = rq < 0 ? -rq : rq;
+    u = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
+    v = magnitude_i > magnitude_q ? magnitude_q : magnitude_i;
+    best = 0;
+    for (int j = 0; j < 8; j++) begin
+      if (u * COSINE[j] + v * SINE[j] > best) begin
+        best = u * COSINE[j] + v * SINE[j];
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic longint bound_of(longint ri, longint rq);
+    longint magnitude_i;
+    longint magnitude_q;
+    magnitude_i = ri < 0 ? -ri : ri;
+    magnitude_q = rq < 0 ? -rq : rq;
+    return largest_projection(ri, rq) / 4096 + (magnitude_i > magnitude_q ? magnitude_i : magnitude_q) / 4096 + 2;
+  endfunction
+
   longint expected_queue [$];
   int     issue_cycle_queue [$];
   int     cycle = 0;
   int     errors = 0;
   int     checked = 0;
+  bit     back_to_back = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -115,12 +144,15 @@ module coefficient_tb;
     @(negedge clk);
     in_valid = 1'b0;
 
-    // The word is held for one operation interval only
-    @(negedge clk);
-    in_ri = 28'($urandom);
-    in_rq = 28'($urandom);
-    in_p  = 28'($urandom);
-    repeat ($urandom_range(3, 0) == 0 ? $urandom_range(3, 0) : 0) @(negedge clk);
+    // The word is held for one operation interval only. Back to back, the
+    // next operation takes its place at once.
+    if (!back_to_back) begin
+      @(negedge clk);
+      in_ri = 28'($urandom);
+      in_rq = 28'($urandom);
+      in_p  = 28'($urandom);
+      repeat ($urandom_range(3, 0) == 0 ? $urandom_range(3, 0) : 0) @(negedge clk);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -156,6 +188,12 @@ module coefficient_tb;
 
   longint p;
   longint r;
+  longint ri;
+  longint rq;
+  longint b;
+  longint larger;
+  longint smaller;
+  longint best;
 
   initial begin
     repeat (4) @(negedge clk);
@@ -195,10 +233,47 @@ module coefficient_tb;
       issue(random_signed(20) * 2, random_signed(20) * 2, p);
     end
 
+    // Largest projection on a multiple of 4096, or one below it, with the
+    // bound as D, at P and with P just above it. The magnitudes are small
+    // enough that a bound one off shows in the coefficient.
+    for (int i = 0; i < 2000;) begin
+      larger = longint'($urandom_range(1 << 15, 1 << 12));
+      smaller = longint'(real'(larger) * real'($urandom_range(1000, 0)) / 1000.0);
+      ri = $urandom_range(1, 0) == 1 ? larger : smaller;
+      rq = ri == larger ? smaller : larger;
+      ri = $urandom_range(1, 0) == 1 ? -ri : ri;
+      rq = $urandom_range(1, 0) == 1 ? -rq : rq;
+      best = largest_projection(ri, rq);
+      if (best % 4096 == 0 || best % 4096 == 4095) begin
+        b = bound_of(ri, rq);
+        issue(ri, rq, 1);
+        issue(ri, rq, b);
+        issue(ri, rq, b + 1);
+        i++;
+      end
+    end
+
+    // P just below, at and just above the bound
+    for (int i = 0; i < 2000; i++) begin
+      ri = random_signed(26);
+      rq = random_signed(26);
+      b = bound_of(ri, rq);
+      issue(ri, rq, b - 1);
+      issue(ri, rq, b);
+      issue(ri, rq, b + 1);
+    end
+
     // Random
     for (int i = 0; i < RANDOM_OPERATIONS; i++) begin
       issue(random_signed(27), random_signed(27), random_magnitude(27));
     end
+
+    // Operations every second cycle
+    back_to_back = 1'b1;
+    for (int i = 0; i < BACK_TO_BACK_OPERATIONS; i++) begin
+      issue(random_signed(27), random_signed(27), random_magnitude(27));
+    end
+    back_to_back = 1'b0;
 
     repeat (LATENCY + 4) @(negedge clk);
     if (expected_queue.size() != 0) begin
