@@ -136,7 +136,7 @@ model:
 	MODEL_BUILD=$(abspath $(BUILD))/models models/run.sh
 
 # the test command of the README, which CI runs
-TEST_STEPS := unit bench mutants xcheck place check-floorplan scan-check early picture
+TEST_STEPS := unit bench mutants xcheck place check-floorplan gated-share scan-check early picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -189,3 +189,13 @@ xcheck:
 	  > $(XCHECK_OUT)/xcheck.log 2>&1 || status=1; \
 	cat $(XCHECK_OUT)/xcheck.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+.PHONY: gated-share
+
+# at least 90% of flip-flops behind a clock gate, on the placed design
+gated-share: $(OUT)/placed.odb
+	CHECK_DB=$(OUT)/placed.odb $(PNR_RUN) scripts/gated_share.tcl

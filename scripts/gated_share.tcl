@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# gated_share.tcl  Share of flip-flops behind a clock gate
+# ----------------------------------------------------------------------------
+# Reads CHECK_DB (odb) and fails below CHECK_MIN (default 0.90).
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+set minimum 0.90
+if {[info exists ::env(CHECK_MIN)]} {
+  set minimum $::env(CHECK_MIN)
+}
+
+# walk back from a clock pin through buffers and inverters
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return 0 }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return 0 }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set flops 0
+set gated 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} continue
+  if {[string match ICG* [$master getName]]} continue
+  incr flops
+  incr gated [behind_gate $clock]
+}
+
+set share [expr {$flops ? double($gated) / $flops : 0.0}]
+puts [format "flops %d  gated %d  share %.3f  limit %.2f" $flops $gated $share $minimum]
+if {$flops == 0 || $share < $minimum} {
+  puts "FAIL: gated share below the limit"
+  exit 1
+}
+puts "PASS: gated share"
