@@ -21,3 +21,4 @@ PNR_RUN     = laypnr -threads $(THREADS) -no_init -exit
 PNR_HOOKS   = tools/hooks
 
 include tools/checks.mk
+include tools/eqcheck.mk
