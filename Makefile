@@ -136,7 +136,7 @@ model:
 	MODEL_BUILD=$(abspath $(BUILD))/models models/run.sh
 
 # the test command of the README, which CI runs
-TEST_STEPS := unit bench mutants xcheck place check-floorplan gated-share scan-check early picture
+TEST_STEPS := unit bench mutants xcheck place check-floorplan gated-share scan-check early eqcheck picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -199,3 +199,20 @@ xcheck:
 # at least 90% of flip-flops behind a clock gate, on the placed design
 gated-share: $(OUT)/placed.odb
 	CHECK_DB=$(OUT)/placed.odb $(PNR_RUN) scripts/gated_share.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+.PHONY: eqcheck eqcheck-synth
+
+# The scan chains drive scan_out after placement, so it leaves that check,
+# and scan_en is held low.
+EQCHECK_NETLIST       ?= $(OUT)/placed.v
+EQCHECK_SYNTH_NETLIST ?= $(SYNTH_OUT)/$(LEVEL).v
+
+eqcheck: $(OUT)/placed.odb
+	$(call EQCHECK_RUN,placed,$(EQCHECK_NETLIST),scan_out,scan_en)
+
+eqcheck-synth: $(SYNTH_OUT)/$(LEVEL).v
+	$(call EQCHECK_RUN,synth,$(EQCHECK_SYNTH_NETLIST))
