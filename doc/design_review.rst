@@ -9,8 +9,8 @@ Design review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second review of the plan followed. Rows 18
+The plan was reviewed before design work, from the requirements and the plan
+alone, and a second review of the plan followed. Rows 18
 and 19 came later, from the protocol models and from the coefficient unit's
 synthesis, and changed the specification in the same way. Each row
 gives a case in which the plan failed, its severity, the fix now in the
