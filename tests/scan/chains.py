@@ -12,7 +12,7 @@ PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 # cells that a chain net may pass through, with their inversion
 BUFFER_PREFIXES = ("BUF", "HB")
-INVERTER_PREFIXES = ("INV",)
+INVERTER_PREFIXES = ("INV", "CKINV")
 
 
 def read_def(path):
