@@ -1424,6 +1424,50 @@ module srstrack_tb;
       model.slot_counter = status[25:16];
     endtask
 
+    // Strobes come every spacing cycles, so STATUS.SLOT has to keep following
+    // the counter. A copy older than StatusSettle is a missed refresh.
+    task status_under_strobes(real length, int spacing);
+      logic [31:0] status;
+      int          behind;
+      real         started;
+      bit          driving;
+      int          checked;
+      core_step();
+      started = $realtime;
+      driving = 1'b1;
+      checked = 0;
+      fork
+        begin
+          while ($realtime - started < length) begin
+            bus.slot_strobe = 1'b1;
+            core_step();
+            if (spacing > 1) begin
+              bus.slot_strobe = 1'b0;
+              core_step(spacing - 1);
+            end
+          end
+          bus.slot_strobe = 1'b0;
+          driving = 1'b0;
+        end
+      join_none
+
+      while (driving) begin
+        ahb_read(AddressStatus, status);
+        if (driving && $realtime - started > StatusSettle) begin
+          behind = int'(10'(model.slot_counter - status[25:16]));
+          if ((behind - 1) * spacing * core_period > StatusSettle) begin
+            fail($sformatf("STATUS.SLOT reads %0d with a strobe every %0d cycles, %0d strobes behind the counter",
+                           status[25:16], spacing, behind));
+          end
+          checked++;
+        end
+      end
+      core_step(2);
+      if (checked == 0) begin
+        fail("bench: STATUS never read under repeated strobes");
+      end
+    endtask
+
     task core_reset(int cycles);
       core_step();
       bus.core_rst_n = 1'b0;
@@ -1977,6 +2021,10 @@ module srstrack_tb;
         race_load(10'(10'h0A7 + 10'h3B * trial), (trial / 13) * core_period / 2.0,
                   (trial % 13 == 12) ? 36 : trial % 13);
       end
+      // STATUS under repeated strobes
+      status_under_strobes(2000.0, 1);
+      status_under_strobes(2000.0, 3);
+
       sink_hold = 1'b0;
       wait_walk(6000, "held walk");
       settle_and_check("after load races");
