@@ -19,5 +19,5 @@ reaches the stage that measures them, and a dash marks a stage not reached.
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
    r01   8789d4a   synthesis    -332      .         .       .          .      unit only    r01_coefficient.rst
    r02   e462763   placement    +2.2      0         .       .          .      11,315 um2   r02_placement.rst
-   r03   d9ba6ee   placement    +12.6     0         .       .          .      10,452 um2   r03_placement_coefficient.rst
+   r03   7d9e10d   placement    +6.6      0         .       .          .      10,554 um2   r03_placement_coefficient.rst
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
