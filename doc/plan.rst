@@ -330,12 +330,18 @@ arithmetic at its limits. The two fixed latencies are shown at the ports. The
 ordering of operations on one entry is model-checked (``make model``, see the
 protocol models document).
 
-Two mutants of the sign-off mutant check survive the testbench, and neither is
+Four mutants of the sign-off mutant check survive the testbench. None is
 tested, because no behaviour that the interface document specifies tells it
 apart from the design. One (``cdc.status_sent`` bit 32 held high) only fails to
 refresh STATUS and COUNTS when the sole change since the last status word is
 bit 3 of WALKS rising, which needs eight walks without a status handshake, so
 ahb_hclk would have to stop. The other (``cdc.control_pending`` held high) sends
 the unchanged control word again without end, which only lengthens the
-crossing's latency within the stated bound of eight ahb_hclk cycles.
-
+crossing's latency within the stated bound of eight ahb_hclk cycles. A third (bit 35 of the
+first carry-save level of the coefficient divider held low) changes the result
+only when the smaller accumulator magnitude reaches 2^27, which section 3.3
+rules out. A bounded proof over the cycle-4 logic found no such input, and
+3.75 million random and corner inputs in range gave no difference. The fourth
+(the status request of the fabric crossing inverted outside reset) keeps
+refreshing STATUS at the specified clocks and only stalls it when the two
+clocks stand in a whole-number ratio, which the specification does not allow.
