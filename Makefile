@@ -191,16 +191,6 @@ xcheck:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Targets that sign-off does not measure
-# ----------------------------------------------------------------------------
-
-.PHONY: gated-share
-
-# at least 90% of flip-flops behind a clock gate, on the placed design
-gated-share: $(OUT)/placed.odb
-	CHECK_DB=$(OUT)/placed.odb $(PNR_RUN) scripts/gated_share.tcl
-
-# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
@@ -216,3 +206,63 @@ eqcheck: $(OUT)/placed.odb
 
 eqcheck-synth: $(SYNTH_OUT)/$(LEVEL).v
 	$(call EQCHECK_RUN,synth,$(EQCHECK_SYNTH_NETLIST))
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+
+FINAL := $(OUT)/final
+
+.PHONY: cts route finish gds picture-final check-clock-tree
+
+$(OUT)/cts.sha: $(OUT)/placed.odb FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/clock.tcl,$(PNR_VERSION) threads $(THREADS))
+
+$(OUT)/cts.odb: $(OUT)/cts.sha
+	$(call logged,$(FLOW_ENV) $(PNR_RUN) flow/$(LEVEL)/clock.tcl,$(OUT)/cts.log)
+	@cat $(OUT)/cts.rpt $(OUT)/cts_clocks.rpt
+
+cts: $(OUT)/cts.odb
+
+$(OUT)/route.sha: $(OUT)/cts.odb FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/route.tcl,$(PNR_VERSION) threads $(THREADS))
+
+$(OUT)/routed.odb: $(OUT)/route.sha
+	$(call logged,$(FLOW_ENV) $(PNR_RUN) flow/$(LEVEL)/route.tcl,$(OUT)/route.log)
+	@cat $(OUT)/route.rpt
+
+route: $(OUT)/routed.odb
+
+$(OUT)/finish.sha: $(OUT)/routed.odb FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/finish.tcl,$(PNR_VERSION) threads $(THREADS))
+
+$(FINAL)/$(LEVEL).def: $(OUT)/finish.sha
+	$(call logged,$(FLOW_ENV) FLOW_FINAL=$(FINAL) $(PNR_RUN) flow/$(LEVEL)/finish.tcl,$(OUT)/finish.log)
+	@cat $(OUT)/finish.rpt
+
+# The cells' layouts replace their LEF views. The SRAMs, which the kit ships
+# as LEF only, keep their LEF pins and outline.
+$(FINAL)/$(LEVEL).gds: $(FINAL)/$(LEVEL).def flow/lib/stream_gds.py $(SETUP)
+	$(call logged,klayout -zz -rd setup=$(SETUP) -rd def_file=$< -rd gds_file=$@ -r flow/lib/stream_gds.py,$(OUT)/gds.log)
+
+gds: $(FINAL)/$(LEVEL).gds
+finish: gds
+
+$(FINAL)/$(LEVEL).png: $(FINAL)/$(LEVEL).def flow/lib/picture.tcl
+	$(call logged,FLOW_SETUP=$(SETUP) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl,$(OUT)/picture-final.log)
+
+picture-final: $(FINAL)/$(LEVEL).png
+
+check-clock-tree: $(OUT)/cts.odb
+	$(FLOW_ENV) CHECK_STAGE=cts $(PNR_RUN) scripts/check_clock_tree.tcl
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+.PHONY: gated-share
+
+# at least 90% of flip-flops behind a clock gate, on the placed design
+gated-share: $(OUT)/placed.odb
+	CHECK_DB=$(OUT)/placed.odb $(PNR_RUN) scripts/gated_share.tcl

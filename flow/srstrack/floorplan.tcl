@@ -85,11 +85,16 @@ if {$row_width > $core_width} {
   error "the macro row needs [format %.1f $row_width] um but the core is [format %.1f $core_width] um wide"
 }
 
+# Macros stacked in a column keep ten M4 tracks apart. Abutted, the lower
+# macro's obstruction left rd_out[0] of the upper one, 0.048 um above its
+# edge, without a clean way in, and the router shorted it to VSS.
+set stack_gap [expr {10 * $macro_pitch_y}]
+
 set x [snap_down [expr {$core_lx + ($core_width - $row_width) / 2}] $site_width]
 set macro_bottom $core_uy
 set column_index 0
 foreach column $macro_columns {
-  set height 0.0
+  set height [expr {$stack_gap * ([llength $column] - 1)}]
   foreach slot $column {
     set height [expr {$height + [micron [[[ord::get_db] findMaster [lindex $slot 0]] getHeight]]}]
   }
@@ -106,7 +111,7 @@ foreach column $macro_columns {
     set inst [lindex $found 0]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [micron [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [micron [[$inst getMaster] getHeight]] + $stack_gap}]
   }
 
   set width [micron [[$inst getMaster] getWidth]]
@@ -183,6 +188,27 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch $cut_pitch_top
 
 pdngen
+
+# Where an M8 strap lies on a rail of its own net under an M9 strap, the
+# rail's stack and the strap each put a V8 array on the same spot, and the
+# cuts of the two break the cut spacing rule. The smaller array, the
+# stack's, is removed, since the strap's array joins the same two layers.
+foreach net_name {VDD VSS} {
+  set arrays {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
+      dict lappend arrays [$sbox getViaXY] $sbox
+    }
+  }
+  dict for {spot boxes} $arrays {
+    if {[llength $boxes] < 2} continue
+    set ranked [lsort -integer -decreasing -index 0 [lmap box $boxes { list [expr {[$box getDX] * [$box getDY]}] $box }]]
+    foreach entry [lrange $ranked 1 end] { odb::dbSBox_destroy [lindex $entry 1] }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops
