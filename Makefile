@@ -136,7 +136,8 @@ model:
 	MODEL_BUILD=$(abspath $(BUILD))/models models/run.sh
 
 # the test command of the README, which CI runs
-TEST_STEPS := unit bench mutants xcheck place check-floorplan gated-share scan-check early eqcheck picture
+TEST_STEPS := unit bench mutants coverage xcheck place check-floorplan gated-share scan-check early \
+              cts check-clock-tree route finish route-check eqcheck picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -196,13 +197,13 @@ xcheck:
 
 .PHONY: eqcheck eqcheck-synth
 
-# The scan chains drive scan_out after placement, so it leaves that check,
-# and scan_en is held low.
-EQCHECK_NETLIST       ?= $(OUT)/placed.v
+# The last netlist of the flow is the final one. The scan chains drive
+# scan_out there, so it leaves that check, and scan_en is held low.
+EQCHECK_NETLIST       ?= $(FINAL)/$(LEVEL).v
 EQCHECK_SYNTH_NETLIST ?= $(SYNTH_OUT)/$(LEVEL).v
 
-eqcheck: $(OUT)/placed.odb
-	$(call EQCHECK_RUN,placed,$(EQCHECK_NETLIST),scan_out,scan_en)
+eqcheck: $(FINAL)/$(LEVEL).def
+	$(call EQCHECK_RUN,final,$(EQCHECK_NETLIST),scan_out,scan_en)
 
 eqcheck-synth: $(SYNTH_OUT)/$(LEVEL).v
 	$(call EQCHECK_RUN,synth,$(EQCHECK_SYNTH_NETLIST))
@@ -257,6 +258,10 @@ picture-final: $(FINAL)/$(LEVEL).png
 check-clock-tree: $(OUT)/cts.odb
 	$(FLOW_ENV) CHECK_STAGE=cts $(PNR_RUN) scripts/check_clock_tree.tcl
 
+# router markers and final slack, against the pending list
+route-check: $(FINAL)/$(LEVEL).def
+	scripts/check_route.sh $(OUT)/route.rpt $(OUT)/finish.rpt signoff/pending
+
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
@@ -266,3 +271,24 @@ check-clock-tree: $(OUT)/cts.odb
 # at least 90% of flip-flops behind a clock gate, on the placed design
 gated-share: $(OUT)/placed.odb
 	CHECK_DB=$(OUT)/placed.odb $(PNR_RUN) scripts/gated_share.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Every level from a clean build to GDS, the whole sign-off and the project's
+# own checks of the targets that sign-off does not measure. Runs outside CI.
+OWN_CHECKS := unit xcheck check-floorplan gated-share scan-check check-clock-tree route-check eqcheck
+
+signoff:
+	rm -rf $(OUT)
+	$(MAKE) finish
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	scripts/run_steps.sh $(OWN_CHECKS)
+
+
+# signoff/srstrack.power.toml is made here from the final DEF and committed
+power-sources: $(FINAL)/$(LEVEL).def
+	python3 scripts/power_sources.py $< signoff/$(LEVEL).power.toml
