@@ -6,6 +6,7 @@ LEVEL     := srstrack
 THREADS   ?= 8
 BUILD     ?= build
 OUT       := $(BUILD)/$(LEVEL)
+FINAL     := $(OUT)/final
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -146,10 +147,12 @@ test:
 # Figures
 # ----------------------------------------------------------------------------
 
-# doc/figures/placed.png is made here and committed
-figures: $(OUT)/placed.odb flow/lib/picture.tcl
+# doc/figures/placed.png and layout.png are made here and committed
+figures: $(OUT)/placed.odb $(FINAL)/$(LEVEL).def flow/lib/picture.tcl
 	FLOW_SETUP=$(SETUP) PICTURE_DEF=$(OUT)/placed.def PICTURE_PNG=doc/figures/placed.png PICTURE_WIDTH=560 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl > $(OUT)/figures.log 2>&1
+	FLOW_SETUP=$(SETUP) PICTURE_DEF=$(FINAL)/$(LEVEL).def PICTURE_PNG=doc/figures/layout.png PICTURE_WIDTH=560 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl >> $(OUT)/figures.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Scan and reset checks
@@ -212,7 +215,6 @@ eqcheck-synth: $(SYNTH_OUT)/$(LEVEL).v
 # Clock tree, routing and final layout
 # ----------------------------------------------------------------------------
 
-FINAL := $(OUT)/final
 
 .PHONY: cts route finish gds picture-final check-clock-tree
 

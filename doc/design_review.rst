@@ -76,12 +76,12 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
      - Twelve macros in twelve columns with six channels need 260.6 um against a 255.8 um core
      - medium
      - Two stacks of two 256x64 macros give ten columns and five channels, about 217 um
-     - floorplan check
+     - make check-floorplan, run r02 and later
    * - 11
      - An RVT tree with two levels of clock gates gives 410 to 450 ps of insertion against 380 ps
      - medium
      - LVT clock cells, wires estimated on M5, one level of gates
-     - open: clock tree stage
+     - make check-clock-tree and run r04: 292 ps insertion and 56 ps skew at SS after routing
    * - 12
      - The named registers alone come to about 8,300 flip-flops, so the outline was understated
      - low

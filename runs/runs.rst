@@ -9,8 +9,10 @@ Runs
 Each row is one run of the flow at full size, with the commit whose files it
 ran and the record that says what it decided. Setup figures are at SS in the
 functional mode with 5% derates and the locked uncertainty. Before the clock
-tree they use ideal clocks. Hold, overflow and DRC count appear once a run
-reaches the stage that measures them, and a dash marks a stage not reached.
+tree they use ideal clocks. Hold is the worst at FF, overflow is that of global
+routing, and the DRC count is that of sign-off's deck (the router left no
+marker). Figures appear once a run reaches the stage that measures them, and
+a dot marks a stage not reached.
 
 .. table::
 
@@ -20,4 +22,5 @@ reaches the stage that measures them, and a dash marks a stage not reached.
    r01   8789d4a   synthesis    -332      .         .       .          .      unit only    r01_coefficient.rst
    r02   e462763   placement    +2.2      0         .       .          .      11,315 um2   r02_placement.rst
    r03   7d9e10d   placement    +6.6      0         .       .          .      10,554 um2   r03_placement_coefficient.rst
+   r04   5000047   GDS          +13.3     0         +10.3   0          66     11,585 um2   r04_routed.rst
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
