@@ -23,4 +23,10 @@ a dot marks a stage not reached.
    r02   e462763   placement    +2.2      0         .       .          .      11,315 um2   r02_placement.rst
    r03   7d9e10d   placement    +6.6      0         .       .          .      10,554 um2   r03_placement_coefficient.rst
    r04   5000047   GDS          +13.3     0         +10.3   0          66     11,585 um2   r04_routed.rst
+   r05   fc4a182   sign-off     +20.3     0         +10.3   0          0      11,497 um2   r05_signoff.rst
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
+
+The RTL was frozen at commit d9ba6ee, after run r05 had passed coverage and
+mutants on it. runs/signoff.csv holds the figures of r05, written by
+sign-off's ``--record``.
+
