@@ -80,8 +80,12 @@ upper 256x64 macro of the stack of banks 0 and 1, 311 mV below the supply at
 about 1.7 mA, so its current meets about 180 ohm. The M8 straps are 0.288 um
 wide, so that their vias pass between the rails of the other net, and the
 macro's supply reaches a fed M9 strap either through its own stacked vias or
-along those thin M8 straps. Neither path has been measured yet, and the drop
-stays pending with its figure. Widening the M8 straps, feeding each bump over
+along those thin M8 straps. The drop is not the macro's alone: standard cells
+at (64.6, 72.1) um, just below the macro row, sit 248 mV low, and the average
+drop on VDD is 45.6 mV (ir/VDD.log of the run). So the grid between the feed
+points and the rails is too weak as a whole when fed at points, and the
+widths and vias of the M8 and M9 straps come first. The drop stays pending
+with its figure. Widening the M8 straps, feeding each bump over
 the straps under its pad, or giving the macro columns straps of their own are
 the candidates for the next run.
 
