@@ -138,7 +138,7 @@ model:
 
 # the test command of the README, which CI runs
 TEST_STEPS := unit bench mutants coverage xcheck place check-floorplan gated-share scan-check early \
-              cts check-clock-tree route finish route-check eqcheck picture
+              cts check-clock-tree route finish route-check vt-mix eqcheck picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -268,7 +268,11 @@ route-check: $(FINAL)/$(LEVEL).def
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
-.PHONY: gated-share
+.PHONY: gated-share vt-mix
+
+# SLVT at most 28% of the cells of the final layout
+vt-mix: $(FINAL)/$(LEVEL).def
+	CHECK_DB=$(FINAL)/$(LEVEL).odb $(PNR_RUN) scripts/vt_mix.tcl
 
 # at least 90% of flip-flops behind a clock gate, on the placed design
 gated-share: $(OUT)/placed.odb
@@ -282,7 +286,7 @@ gated-share: $(OUT)/placed.odb
 
 # Every level from a clean build to GDS, the whole sign-off and the project's
 # own checks of the targets that sign-off does not measure. Runs outside CI.
-OWN_CHECKS := unit xcheck check-floorplan gated-share scan-check check-clock-tree route-check eqcheck
+OWN_CHECKS := unit xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix eqcheck
 
 signoff:
 	rm -rf $(OUT)
