@@ -12,7 +12,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, and a second review of the plan followed. Rows 18
 and 19 came later, from the protocol models and from the coefficient unit's
-synthesis, and changed the specification in the same way. Each row
+synthesis, and changed the specification in the same way. The changes of rows
+18 and 19 have not yet had a review of their own. Each row
 gives a case in which the plan failed, its severity, the fix now in the
 specification, and the test or run that covers it. The column "Covered by"
 names a testbench run (``test=NAME``), a model or a flow stage, and says
