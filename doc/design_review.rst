@@ -12,8 +12,9 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, and a second review of the plan followed. Rows 18
 and 19 came later, from the protocol models and from the coefficient unit's
-synthesis, and changed the specification in the same way. The changes of rows
-18 and 19 have not yet had a review of their own. Each row
+synthesis, and changed the specification in the same way. Rows 20 to 23
+come from a review of the changes of rows 18 and 19, made from the
+requirements and the specification alone. Each row
 gives a case in which the plan failed, its severity, the fix now in the
 specification, and the test or run that covers it. The column "Covered by"
 names a testbench run (``test=NAME``), a model or a flow stage, and says
@@ -61,8 +62,8 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
    * - 7
      - At two lanes the write-back falls in cycle 15
      - medium
-     - A two-lane write-back in cycle 14 was planned. With the 9-cycle coefficient it would fall in cycle 16, so two lanes would need a shorter divider
-     - open: the block is built at four lanes
+     - Two-lane write-back in cycle 14, where the accumulator and the nine-cycle coefficient both finish in cycle 12
+     - open: the block is built at four lanes, and no bench run covers two lanes
    * - 8
      - A read-back of an entry two cycles after its sounding writes the old word back and erases the sounding
      - medium
@@ -123,6 +124,26 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
      - high
      - Nine cycles for the coefficient and the write-back in cycle 14, within the limit of 14
      - coefficient unit synthesis
+   * - 20
+     - The plan's divider of two 300 ps compare-subtract steps a stage cannot give 15 quotient digits in the cycles that nine cycles leave, and two such steps exceed the 580 ps stage budget
+     - high
+     - The specification now states the divider as built: radix 2 with a carry-save remainder, two units of three steps used twice, after a scaled bound in cycles 4 to 6
+     - runs r03 and r05 (+20.3 ps setup after routing)
+   * - 21
+     - A reset that clears the read-back data register and its toggle lets the fabric side load zeros into RB_DATA
+     - medium
+     - Already handled: the held read-back words are datapath registers that no reset clears, and the fabric side takes a result only while RB_BUSY is set, so RB_DATA gets the old contents or the whole result
+     - open: no bench case drives core_rst_n in each cycle after the result toggle
+   * - 22
+     - With eight egress words and an operation every second cycle, a word that reaches the FIFO later than cycle 14 stalls the walk to about 2,304 cycles
+     - low
+     - None needed: the walk measures 2,079 cycles against 2,080, which leaves one cycle of margin
+     - test=workload
+   * - 23
+     - The plan claimed that two lanes would write back in cycle 16
+     - low
+     - Corrected in the specification, section 2.2 (row 7)
+     - open: no bench run at two lanes
 
 2. Checked and found to close
 =============================

@@ -59,11 +59,12 @@ stand behind wrappers (``sram_256x128``, ``sram_256x64``, ``clock_gate``,
 
 ``LANES`` sets the number of lanes, 4 as built and 2 as the accepted lower
 value. An entry spends N = 8 / LANES cycles in the lanes, operations issue every
-N cycles, and the write-back falls in cycle 14 at four lanes. The throughput
-goals of the interface document are for four lanes. At two lanes they would
-double to about 4,110 cycles, and the write-back would fall in cycle 16, past the
-limit of 14 cycles from read to write-back, so two lanes would need a shorter
-coefficient divider.
+N cycles, and the write-back falls in cycle 14. At two lanes the last antenna
+group reaches the lanes in cycle 6 and the accumulator's result is ready in
+cycle 12, as the coefficient's is, so the write-back stays in cycle 14. The
+throughput goals of the interface document are for four lanes. At two lanes
+they would double to about 4,110 cycles, and the limits would change with the
+lane count.
 
 3. Pipeline
 ===========
@@ -97,14 +98,22 @@ writes on even ones, and a single-ported macro never sees a read and a write in
 one cycle. The scoreboard holds one slot for each operation between issue and
 write-back, seven at four lanes.
 
-The coefficient sets the length. At SS one 30-bit compare-subtract step of the
-divider takes about 300 ps, so a stage holds two of them, and the bound B needs
-two stages for its eight projections. Nine cycles from the accumulator word to
-the coefficient leave each stage about 10% of the period to spare. A design
-with seven cycles, which gave a write-back in cycle 12, missed timing by 150 to
-330 ps (runs/ record of the coefficient unit). An operation on an entry that is in flight issues in the cycle of the
-earlier operation's write-back, whose result its read (one cycle later) sees.
-No bypass is needed.
+An operation on an entry that is in flight issues in the cycle of the earlier
+operation's write-back, whose result its read (one cycle later) sees. No bypass
+is needed.
+
+The coefficient sets the length. At SS one 30-bit compare-subtract step with a
+carry-propagating adder takes about 300 ps, and a design of seven cycles built
+that way missed 709 ps by 150 to 330 ps (run r01). The coefficient unit now
+takes nine cycles. Cycle 4 takes the magnitudes and scales u, v and P so that
+the leading one of max(P, u) sits near bit 25. Cycles 5 and 6 form the eight
+projections and the bound B. Cycle 7 takes D = max(P, B) and the first
+quotient digit. The divider is radix 2 with its remainder kept in carry-save
+form, so a step needs no carry propagation, and two units of three steps,
+each used twice (operations are at least two cycles apart), give the remaining
+digits in cycles 8 to 11. Cycle 12 resolves the last digit and the sign. The
+unit alone has a minimum period of about 645 ps, and the block met 709 ps
+with +20.3 ps of setup slack after routing (run r05).
 
 The state, coefficient and write-back buses are registered again beside each
 lane and each bank, so that no broadcast net spans the die in one cycle.
@@ -183,7 +192,7 @@ The known long paths and their budgets are listed below.
    capture register of the farthest bank to a lane         about 370 ps of wire plus a 4:1 and 2:1 mux
    ingress tag compare, hold-off and issue                 six 10-bit compares, OR, select, in cycle 0
    issue register to every bank's address pins             cycle 1 alone, about 400 ps of wire
-   divider stage                                           two 30-bit compare-subtract steps at most
+   divider stage                                           three carry-save steps, no carry propagation
    ======================================================= ===========================================
 
 6.2 Ports
