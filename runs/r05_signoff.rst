@@ -53,8 +53,14 @@ but the static IR drop.
    SIGNOFF FAIL srstrack (not signed off): 26 passed; failed: ir, drc, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The drc and record checks failed only on rows of the pending list that no
-longer failed (the M4 spacing markers of r04 did not recur on this layout, and
-the record was being written). Both rows are removed.
+longer failed, and both rows are removed. The record was being written. The M4
+spacing markers of r04 came from the GDS merge, which drew the SRAMs' LEF pins
+into their cells: the fakeram LEF puts each M4 pin 24 nm from a supply strap,
+against the 40 nm of M4.S.2, and metal in the cell made sign-off check the
+SRAM as drawn. The GDS of r05 was streamed with the pins left out (the change
+was in the working tree when the run was built, and was committed after it
+in commit 5d30636), and the same 85 windows gave
+no M4.S.2 marker.
 
 .. table::
 
