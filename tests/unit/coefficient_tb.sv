@@ -77,7 +77,7 @@ module coefficient_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // --------------------------------------------------------------------------
 
   function automatic longint random_magnitude(int bits);
