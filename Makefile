@@ -194,6 +194,27 @@ xcheck:
 	cat $(XCHECK_OUT)/xcheck.log; \
 	exit $$status
 
+# The block is built at four lanes. The RTL also runs at two, which the
+# sign-off's bench does not take, so these runs check it against the model.
+TWO_LANES_OUT  := $(BUILD)/two_lanes
+TWO_LANES_RUNS := workload,21 holdoff,23
+BENCH_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: bench-two-lanes
+
+bench-two-lanes:
+	@mkdir -p $(TWO_LANES_OUT)
+	@status=0; \
+	for run in $(TWO_LANES_RUNS); do \
+	  test=$${run%,*}; seed=$${run#*,}; \
+	  $(call CHECK_SIM,srstrack_tb) -D SRSTRACK_LANES=2 $(OWN_MODELS) $(RTL) $(BENCH_FILES) \
+	    +test=$$test +seed=$$seed > $(TWO_LANES_OUT)/$$test.log 2>&1 || status=1; \
+	  grep -q 'BENCH PASS' $(TWO_LANES_OUT)/$$test.log || status=1; \
+	  echo "two lanes, test=$$test: $$(grep -E 'BENCH (PASS|FAIL)' $(TWO_LANES_OUT)/$$test.log | tail -n 1)"; \
+	  grep FIGURE $(TWO_LANES_OUT)/$$test.log || true; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -286,7 +307,7 @@ gated-share: $(OUT)/placed.odb
 
 # Every level from a clean build to GDS, the whole sign-off and the project's
 # own checks of the targets that sign-off does not measure. Runs outside CI.
-OWN_CHECKS := unit xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix eqcheck
+OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix eqcheck
 
 signoff:
 	rm -rf $(OUT)

@@ -63,7 +63,7 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
      - At two lanes the write-back falls in cycle 15
      - medium
      - Two-lane write-back in cycle 14, where the accumulator and the nine-cycle coefficient both finish in cycle 12
-     - open: the block is built at four lanes, and no bench run covers two lanes
+     - make bench-two-lanes, on the RTL only: the block is built at four lanes
    * - 8
      - A read-back of an entry two cycles after its sounding writes the old word back and erases the sounding
      - medium
@@ -133,7 +133,7 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
      - A reset that clears the read-back data register and its toggle lets the fabric side load zeros into RB_DATA
      - medium
      - Already handled: the held read-back words are datapath registers that no reset clears, and the fabric side takes a result only while RB_BUSY is set, so RB_DATA gets the old contents or the whole result
-     - open: no bench case drives core_rst_n in each cycle after the result toggle
+     - test=core_reset (core_rst_n from each cycle after the result toggle to past the fabric's capture, eight placements)
    * - 22
      - With eight egress words and an operation every second cycle, a word that reaches the FIFO later than cycle 14 stalls the walk to about 2,304 cycles
      - low
@@ -143,7 +143,7 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
      - The plan claimed that two lanes would write back in cycle 16
      - low
      - Corrected in the specification, section 2.2 (row 7)
-     - open: no bench run at two lanes
+     - make bench-two-lanes (test=workload and test=holdoff at two lanes: walk 4,135 cycles, repeat interval 16)
 
 2. Checked and found to close
 =============================

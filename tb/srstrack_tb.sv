@@ -42,7 +42,16 @@ module srstrack_tb;
   logic [31:0]  ahb_hrdata;
   logic [15:0]  scan_out;
 
+  // A plusarg cannot set a parameter, so the lane count is a build define.
+`ifdef SRSTRACK_LANES
+  localparam int Lanes = `SRSTRACK_LANES;
+
+  srstrack #(.LANES(Lanes)) dut (
+`else
+  localparam int Lanes = 4;
+
   srstrack dut (
+`endif
     .core_clk       (bus.core_clk),
     .core_rst_n     (bus.core_rst_n),
     .ingress_tvalid (bus.ingress_tvalid),
@@ -100,10 +109,15 @@ module srstrack_tb;
     localparam int SoundingSlack = 100;
 
     localparam int SweepCycles    = 256;
-    localparam int RepeatInterval = 14;
-    localparam int EgressDepth  = 8;
-    localparam int WalkLimit    = 2080;
-    localparam int IngressLimit = 2080;
+    localparam int IssueInterval  = 8 / Lanes;
+    localparam int EgressDepth    = 8;
+
+    // A repeat issues at the first issue phase from the write-back in cycle 14.
+    localparam int RepeatInterval = (14 + IssueInterval - 1) / IssueInterval * IssueInterval;
+
+    // Both limits are given for four lanes and scale with the issue interval.
+    localparam int WalkLimit    = 2080 * IssueInterval / 2;
+    localparam int IngressLimit = 2080 * IssueInterval / 2;
 
     localparam logic [11:0] AddressControl  = 12'h000;
     localparam logic [11:0] AddressSlotLoad = 12'h004;
@@ -1579,12 +1593,18 @@ module srstrack_tb;
         read_back(random_below(Entries), "workload");
       end
 
-      $display("FIGURE ingress_cycles %0d", ingress_worst);
-      $display("FIGURE walk_cycles %0d", walk_worst);
-      $display("FIGURE load_start_ns %0d", load_start);
-      $display("FIGURE load_end_ns %0d", load_end);
-      $display("FIGURE idle_start_ns %0d", idle_start);
-      $display("FIGURE idle_end_ns %0d", idle_end);
+      // The throughput goals and the power windows are for four lanes only.
+      if (Lanes == 4) begin
+        $display("FIGURE ingress_cycles %0d", ingress_worst);
+        $display("FIGURE walk_cycles %0d", walk_worst);
+        $display("FIGURE load_start_ns %0d", load_start);
+        $display("FIGURE load_end_ns %0d", load_end);
+        $display("FIGURE idle_start_ns %0d", idle_start);
+        $display("FIGURE idle_end_ns %0d", idle_end);
+      end else begin
+        $display("FIGURE ingress_cycles_%0d_lanes %0d", Lanes, ingress_worst);
+        $display("FIGURE walk_cycles_%0d_lanes %0d", Lanes, walk_worst);
+      end
       if (ingress_worst > IngressLimit) begin
         fail($sformatf("1,024 distinct estimates took %0d cycles, limit %0d", ingress_worst, IngressLimit));
       end
@@ -2064,6 +2084,202 @@ module srstrack_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Core reset across a read-back's return
+    // ------------------------------------------------------------------------
+
+    localparam real FabricPeriod = 2.0;
+
+    // A write posted at a fabric edge ends two fabric cycles later.
+    localparam real WriteLength = 2.0 * FabricPeriod;
+
+    localparam int ReturnPhases     = 4;
+    localparam int ReturnFirstDelay = 6;
+    localparam int ReturnLastDelay  = 24;
+
+    // One trial of the sweep. STATUS is read in every fabric cycle from the
+    // RB_ENTRY write on, so that RB_BUSY and CORE_RESET are seen as they
+    // change. The entry is sounded first, so that its contents differ from
+    // what RB_DATA holds.
+    task reset_across_return(int entry, real phase, int parity, int delay, output bit complete, output bit taken);
+      ahb_result_t  result;
+      ahb_result_t  refused;
+      ahb_result_t  polls [$];
+      int           poll_ids [$];
+      int           write_id;
+      bit           polling;
+      bit           reset_seen;
+      bit           returned;
+      real          written;
+      real          asserted;
+      real          seen_at;
+      real          offset;
+      int           ends;
+      logic [31:0]  value;
+      logic [319:0] old_data;
+      logic [319:0] data;
+      logic [319:0] data_later;
+      string        where;
+
+      where = $sformatf("core reset from core edge %0d after an RB_ENTRY write, phase %0.3f ns, parity %0d", delay,
+                        phase, parity);
+      returned = 1'b0;
+      complete = 1'b0;
+
+      // sounding
+      post_estimate(entry, model.slot_counter, random_samples(0));
+      wait_source_empty(200, where);
+      core_step(40);
+      for (int index = 0; index < 10; index++) begin
+        old_data[32 * index +: 32] = rb_data_shadow[index];
+      end
+
+      // write, reset and STATUS polls
+      do begin
+        @(posedge bus.ahb_hclk);
+        offset = $realtime + WriteLength - last_core_edge;
+        ends   = core_cycle + int'($floor(offset / core_period)) - reset_release_cycle;
+        offset = offset - core_period * $floor(offset / core_period);
+      end while (offset < phase || offset >= phase + core_period / 8.0 || ends % IssueInterval != parity);
+      write_id   = ahb_post(1'b1, AddressEntry, 32'(entry), 3'd2);
+      polling    = 1'b1;
+      reset_seen = 1'b0;
+      fork
+        begin
+          while (polling || poll_ids.size() > 0) begin
+            @(posedge bus.ahb_hclk);
+            #(AhbDriveDelay / 2.0);
+            while (poll_ids.size() > 0 && ahb_results.exists(poll_ids[0])) begin
+              polls.push_back(ahb_results[poll_ids[0]]);
+              ahb_results.delete(poll_ids.pop_front());
+              reset_seen |= (polls[$].data[3] === 1'b1);
+            end
+            if (polling && ahb_requests.size() == 0) begin
+              poll_ids.push_back(ahb_post(1'b0, AddressStatus, '0, 3'd2));
+            end
+          end
+        end
+        begin
+          while (!ahb_results.exists(write_id)) begin
+            core_step();
+          end
+          result = ahb_results[write_id];
+          ahb_results.delete(write_id);
+          if (result.error || result.lost) begin
+            fail($sformatf("%s: RB_ENTRY write not taken", where));
+          end
+          written    = result.finished;
+          rb_active  = 1'b1;
+          rb_entry   = entry;
+          rb_written = written;
+          core_step(delay - 1 - ((last_core_edge > written) ? 1 : 0));
+          bus.core_rst_n = 1'b0;
+          asserted = last_core_edge + core_period;
+          fork
+            begin
+              core_step(16);
+              bus.core_rst_n = 1'b1;
+            end
+            begin
+              for (int cycle = 0; cycle < 8 && !reset_seen; cycle++) begin
+                @(posedge bus.ahb_hclk);
+                #(AhbDriveDelay);
+              end
+              ahb_access(1'b1, AddressEntry, 32'((entry + 1) % Entries), 3'd2, refused);
+            end
+          join
+          ahb_idle(12);
+          polling = 1'b0;
+        end
+      join
+
+      // STATUS as polled
+      seen_at = -1.0;
+      foreach (polls[index]) begin
+        if (polls[index].error || polls[index].lost) begin
+          fail($sformatf("%s: STATUS read got %s", where, polls[index].lost ? "lost" : "ERROR"));
+        end else if (seen_at < 0.0 && polls[index].data[3] === 1'b1) begin
+          seen_at = polls[index].finished;
+        end else if (seen_at >= 0.0 && polls[index].data[4] !== 1'b0) begin
+          fail($sformatf("%s: STATUS reads %h %0.3f ns after CORE_RESET was seen, RB_BUSY expected clear", where,
+                         polls[index].data, polls[index].finished - seen_at));
+        end else if (seen_at < 0.0 && polls[index].data[4] === 1'b0) begin
+          returned = 1'b1;
+          complete |= (polls[index].finished <= asserted);
+        end
+      end
+      if (seen_at < 0.0) begin
+        fail($sformatf("%s: STATUS.CORE_RESET never read as set", where));
+      end else if (seen_at > asserted + 3.0 * FabricPeriod + 0.001) begin
+        fail($sformatf("%s: STATUS.CORE_RESET first read as set %0.3f ns after the reset edge, %s", where,
+                       seen_at - asserted, "within three fabric cycles expected"));
+      end
+
+      // RB_ENTRY write while CORE_RESET is set
+      if (!refused.error) begin
+        fail($sformatf("%s: RB_ENTRY write with CORE_RESET set got OKAY, expected ERROR", where));
+      end
+      ahb_read(AddressEntry, value);
+      if (value[9:0] !== entry[9:0]) begin
+        fail($sformatf("%s: RB_ENTRY reads %0d, expected %0d", where, value[9:0], entry));
+      end
+
+      // RB_DATA, then again after the sweep
+      read_data(data);
+      check_abandoned(data, where);
+      rb_active = 1'b0;
+      taken     = (data !== old_data);
+      if (returned && !taken) begin
+        fail($sformatf("%s: RB_BUSY cleared before CORE_RESET, yet RB_DATA holds its old contents", where));
+      end
+      wait_sweep();
+      read_data(data_later);
+      if (data_later !== data) begin
+        fail($sformatf("%s: RB_DATA changed after the reset, from %h to %h", where, data, data_later));
+      end
+
+      // state after the reset
+      settle_and_check(where);
+      check_control(where);
+      read_back(entry, where);
+    endtask
+
+    // The end of the write is placed at four phases against the core clock
+    // and at each issue phase. For each placement the reset start steps one
+    // cycle at a time, from before the request reaches the core until the
+    // fabric has taken the result ahead of the reset edge.
+    task sweep_reset_across_return();
+      bit  complete;
+      bit  taken;
+      int  first_taken;
+      int  last_delay;
+      real phase;
+
+      for (int phase_index = 0; phase_index < ReturnPhases; phase_index++) begin
+        phase = (phase_index + 0.25) * core_period / ReturnPhases;
+        for (int parity = 0; parity < IssueInterval; parity++) begin
+          first_taken = -1;
+          complete    = 1'b0;
+          for (last_delay = ReturnFirstDelay; !complete && last_delay <= ReturnLastDelay; last_delay++) begin
+            reset_across_return(random_below(Entries), phase, parity, last_delay, complete, taken);
+            if (taken && first_taken < 0) begin
+              first_taken = last_delay;
+            end
+          end
+          if (first_taken == ReturnFirstDelay) begin
+            fail($sformatf("stimulus: no core reset ahead of the read-back at phase %0.3f ns, parity %0d", phase,
+                           parity));
+          end
+          if (!complete) begin
+            fail($sformatf("stimulus: no core reset after the read-back's return at phase %0.3f ns, parity %0d", phase,
+                           parity));
+          end
+          $display("core reset over a read-back at phase %0.3f ns, parity %0d: %s%0d, %s%0d", phase, parity,
+                   "result kept from core edge ", first_taken, "read-back complete by core edge ", last_delay - 1);
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test: core reset alone
     // ------------------------------------------------------------------------
 
@@ -2077,7 +2293,7 @@ module srstrack_tb;
       int          entry_id;
       int          status_id;
 
-      deadline = 113000 * core_period;
+      deadline = 90000 * IssueInterval * core_period;
       start_up(1'b1, 1'b1, 4);
       slot_of(300, 10, "before core reset");
       read_back(5, "before core reset");
@@ -2163,6 +2379,9 @@ module srstrack_tb;
       sink_ready_percent = 100;
       wait_sweep();
       settle_and_check("after reset during a walk");
+
+      // reset in each cycle of a read-back's return
+      sweep_reset_across_return();
 
       // ENABLE and K left by software take effect in the sweep
       post_random_estimates(100, 0);
