@@ -264,6 +264,9 @@ $(FINAL)/$(LEVEL).def: $(OUT)/finish.sha
 	$(call logged,$(FLOW_ENV) FLOW_FINAL=$(FINAL) $(PNR_RUN) flow/$(LEVEL)/finish.tcl,$(OUT)/finish.log)
 	@cat $(OUT)/finish.rpt
 
+# The finish stage writes the database, netlist and parasitics with the DEF.
+$(FINAL)/$(LEVEL).odb $(FINAL)/$(LEVEL).v $(FINAL)/$(LEVEL).ss.spef $(FINAL)/$(LEVEL).ff.spef: $(FINAL)/$(LEVEL).def ;
+
 # The cells' layouts replace their LEF views. The SRAMs, which the kit ships
 # as LEF only, keep their LEF pins and outline.
 $(FINAL)/$(LEVEL).gds: $(FINAL)/$(LEVEL).def flow/lib/stream_gds.py $(SETUP)
@@ -307,7 +310,8 @@ gated-share: $(OUT)/placed.odb
 
 # Every level from a clean build to GDS, the whole sign-off and the project's
 # own checks of the targets that sign-off does not measure. Runs outside CI.
-OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix eqcheck
+OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
+              eqcheck idle-power
 
 signoff:
 	rm -rf $(OUT)
@@ -319,3 +323,9 @@ signoff:
 # signoff/srstrack.power.toml is made here from the final DEF and committed
 power-sources: $(FINAL)/$(LEVEL).def
 	python3 scripts/power_sources.py $< signoff/$(LEVEL).power.toml
+
+# ----------------------------------------------------------------------------
+# Idle power and hand-off views
+# ----------------------------------------------------------------------------
+
+include mk/idle.mk
