@@ -311,7 +311,7 @@ gated-share: $(OUT)/placed.odb
 # Every level from a clean build to GDS, the whole sign-off and the project's
 # own checks of the targets that sign-off does not measure. Runs outside CI.
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
-              eqcheck idle-power
+              eqcheck idle-power views-check
 
 signoff:
 	rm -rf $(OUT)
@@ -329,3 +329,4 @@ power-sources: $(FINAL)/$(LEVEL).def
 # ----------------------------------------------------------------------------
 
 include mk/idle.mk
+include mk/views.mk

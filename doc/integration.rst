@@ -55,3 +55,60 @@ so the chip must share out its limit between the levels.
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en``
 high during shift. No chain crosses a clock domain.
+
+6. Views
+========
+
+The views of the block are written from the final layout by ``make views``
+into ``build/srstrack/views``, as the table below lists. The corners are those
+of the kit's libraries, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF
+at 0.77 V and 0 C.
+
+.. table::
+
+   ===================== ========= ======= ==================================================
+   File                  Format    Corner  Use
+   ===================== ========= ======= ==================================================
+   srstrack.lef          LEF       .       abstract for the chip's placement and routing,
+                                           241.488 um by 162.54 um, with the signal pins on
+                                           M4 and M5 at the edges, VDD and VSS on M9 straps,
+                                           and M1 to M9 blocked over the whole block
+   srstrack.ss.lib       Liberty   SS      timing model for setup at the chip level
+   srstrack.tt.lib       Liberty   TT      timing model for typical estimates
+   srstrack.ff.lib       Liberty   FF      timing model for hold at the chip level
+   srstrack.v            Verilog   .       final netlist without fill, tap cells or supply
+                                           pins, for flat timing and equivalence checks
+   srstrack.ss.spef      SPEF      SS      parasitics of the final netlist
+   srstrack.ff.spef      SPEF      FF      parasitics of the final netlist
+   srstrack.func.sdc     SDC       .       functional constraints of the block, in ps and fF
+   srstrack.shift.sdc    SDC       .       scan shift constraints of the block
+   ===================== ========= ======= ==================================================
+
+Each timing model is written in a session that loads only its own corner,
+from the extracted layout. A session that loaded SS and FF together gave the
+FF model the SS minimum period and some SS setup times. The models include
+the block's clock tree as clock tree path arcs on core_clk and ahb_hclk, and
+the chip's tree must allow for that insertion delay. They are written
+without the block's ``set_driving_cell``, so the chip's own drivers set the
+input slews, and with ``scan_en`` free, so the scan ports carry arcs too.
+
+The models leave out the bounds that the block's SDC sets on paths between
+core_clk and ahb_hclk. The chip must therefore declare the two clocks
+asynchronous, or the reset paths into the other domain's synchronizers are
+timed as single-cycle paths. Inputs that no logic reads (``ingress_tdata``
+bits 255 to 212, ``ahb_hwdata`` bits 31 to 10 and ``ahb_htrans[0]``) and
+the constant ``egress_tdata`` bits 255 to 244 carry no arcs.
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+wires and the TT model is written with them. The SDC files source the
+sign-off helper ``/opt/signoff/sdc.tcl``, which counts the port budgets from
+the mean clock arrival at the block's registers.
+
+``make views-check`` reads the views back with OpenROAD and OpenSTA. It fails
+unless the pins and directions of the LEF and of each model match the
+netlist's ports, each model has the clock pins, setup and hold arcs on every
+stream input that is read and a clock-to-output arc on every stream output
+that is not constant, and the clock-to-output times and minimum periods fall
+from SS to TT to FF. ``make views VIEWS_SOURCE=DB`` writes the views of
+another database, such as one after an ECO, whose netlist and SPEF files
+must stand beside it under the same name.
