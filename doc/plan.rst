@@ -255,6 +255,12 @@ each capture register and clock pin stays short. The channels need room for
 about five hold buffers on each input pin. Signals may cross the macros on M5
 to M7.
 
+The macros' M4 supply pins alternate VSS and VDD every 0.384 um from each
+macro's lower edge. Every macro is placed on the same 0.768 um phase, so that
+one set of M8 straps lies on the pins of all of them (section 7.5). The two
+256x64 macros of a stack are therefore 1.008 um apart, which also keeps the
+ten M4 tracks that the upper macro's lowest pin needs.
+
 7.3 Placement regions
 ---------------------
 
@@ -287,6 +293,39 @@ vertical M9 straps, and stacked vias down to the rails and to the macros' M4
 pins. VDD and VSS are fed on M9 at the points of a 50 um bump array, not along
 whole straps. The static IR drop must stay within 2.5% per rail, with the macros
 at 2.0 mW (256x128) and 1.2 mW (256x64). The macros alone draw 20.8 mW.
+
+With point feeds the drop is set mostly by how a bump's current spreads from
+its feed point, and so by the sheet resistance of M8 and M9 together, and by
+the resistance from the straps into the macro pins. The grid is dimensioned
+for that. Its parts are listed in the following table.
+
+.. table::
+
+   ===================== ======= ============== =========== ==================================
+   Part                  Layer   Width (um)     Pitch (um)  Joins
+   ===================== ======= ============== =========== ==================================
+   Rails                 M1, M2  0.018          0.54        every row
+   Straps                M9      1.6            5.4         stacks to every rail and macro pin
+   Logic straps          M8      0.22           0.54        one above every rail of its net
+   Macro-row straps      M8      0.34           0.768       one on every macro pin of its net
+   ===================== ======= ============== =========== ==================================
+
+VDD and VSS straps alternate on M9 every 2.7 um, which is as dense as the
+spacing rule of wide M9 lets them stand, and each carries about 30% of the
+area for its net. The rails' M8 straps cover about 40% and the macro-row
+straps about 44%. Stacks to rails and macro pins have two cuts across, to
+leave tracks free on M3 to M7. Over the macro row the M8 straps run across
+the whole core, and every crossing with an M9 strap of the same net has a V8
+array of 3 by 13 cuts in place of the stack's two, because two cuts left each
+macro pin about 3 ohm from M9. No rows stand beside the macro row: the
+slivers of about 4 um that the row leaves at the west and east edges could be
+fed only along M9 from below, and their corners had the worst drop of the die. The macro
+grid has no halo across the rows, since abutting macros' halos kept the
+stacks off half of each macro.
+
+Feed points take each bump on the nearest M9 strap of its net
+(scripts/power_sources.py). The array gives 15 VDD and 12 VSS bumps on this
+die, so VSS carries more current per bump.
 
 8. Clocks, power and test
 =========================

@@ -85,21 +85,40 @@ if {$row_width > $core_width} {
   error "the macro row needs [format %.1f $row_width] um but the core is [format %.1f $core_width] um wide"
 }
 
-# Macros stacked in a column keep ten M4 tracks apart. Abutted, the lower
-# macro's obstruction left rd_out[0] of the upper one, 0.048 um above its
-# edge, without a clean way in, and the router shorted it to VSS.
-set stack_gap [expr {10 * $macro_pitch_y}]
+# Macros stacked in a column keep at least ten M4 tracks apart. Abutted, the
+# lower macro's obstruction left rd_out[0] of the upper one, 0.048 um above
+# its edge, without a clean way in, and the router shorted it to VSS. The gap
+# is widened until the upper macro's supply pins keep the lower one's phase.
+proc stack_gap {height} {
+  global macro_pitch_y pin_pitch
+  set span [expr {$pin_pitch * ceil(($height + 10 * $macro_pitch_y) / $pin_pitch - 1e-6)}]
+  return [expr {$span - $height}]
+}
+
+proc column_height {column} {
+  set height 0.0
+  foreach slot [lrange $column 0 end-1] {
+    set lower [micron [[[ord::get_db] findMaster [lindex $slot 0]] getHeight]]
+    set height [expr {$height + $lower + [stack_gap $lower]}]
+  }
+  return [expr {$height + [micron [[[ord::get_db] findMaster [lindex $column end 0]] getHeight]]}]
+}
+
+# Every column stands on the pin phase of the first one, as high as it fits.
+set phase [snap_down [expr {$core_uy - [column_height [lindex $macro_columns 0]]}] $macro_pitch_y]
 
 set x [snap_down [expr {$core_lx + ($core_width - $row_width) / 2}] $site_width]
 set macro_bottom $core_uy
+set band_ly $core_ly
+set band_uy $core_uy
 set column_index 0
 foreach column $macro_columns {
-  set height [expr {$stack_gap * ([llength $column] - 1)}]
-  foreach slot $column {
-    set height [expr {$height + [micron [[[ord::get_db] findMaster [lindex $slot 0]] getHeight]]}]
-  }
-  set y [snap_down [expr {$core_uy - $height}] $macro_pitch_y]
+  set height [column_height $column]
+  set y [expr {$phase + $pin_pitch * floor(($core_uy - $height - $phase) / $pin_pitch + 1e-6)}]
+  set y [expr {round($y * $dbu) / double($dbu)}]
   set macro_bottom [expr {min($macro_bottom, $y)}]
+  set band_ly [expr {max($band_ly, $y)}]
+  set band_uy [expr {min($band_uy, $y + $height)}]
 
   # The left column of a pair is mirrored, so that its pins face east.
   set orientation [expr {$column_index % 2 == 0 ? "MY" : "R0"}]
@@ -111,7 +130,8 @@ foreach column $macro_columns {
     set inst [lindex $found 0]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [micron [[$inst getMaster] getHeight]] + $stack_gap}]
+    set lower [micron [[$inst getMaster] getHeight]]
+    set y [expr {$y + $lower + [stack_gap $lower]}]
   }
 
   set width [micron [[$inst getMaster] getWidth]]
@@ -130,6 +150,14 @@ foreach column $macro_columns {
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
+
+# Beside the macro row only slivers of rows would remain, fed by nothing but
+# the M9 straps from below, and their corners had the worst drop of the die.
+# They are removed, so that the M8 band straps run across the whole core.
+set row_limit [expr {round(($band_ly - $halo_y) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $row_limit} { odb::dbRow_destroy $row }
+}
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y
@@ -177,22 +205,129 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $cut_pitch_top
 
-# The M8 straps run parallel to the rails and join only the M9 straps. In
-# the rails' own grid pdngen takes the gaps between them for unfed channels.
+# M8 over the rails joins the M9 straps of the rail grid. In the rails' own
+# grid pdngen takes the gaps between the M9 straps for unfed channels.
 define_pdn_grid -name upper -voltage_domains CORE
 add_pdn_stripe -grid upper -layer M8 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset $upper_offset
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $cut_pitch_top
 
 # The macros' M4 supply pins join the M9 straps above them.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo [list 0 $halo_y 0 $halo_y]
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch $cut_pitch_top
 
 pdngen
 
+# Over the macro row the rails' M8 straps would cross the band straps, so
+# they and their V8 arrays are removed there.
+set band_x0 [expr {round($core_lx * $dbu)}]
+set band_x1 [expr {round($core_ux * $dbu)}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox yMin] < $row_limit} continue
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8" || [$sbox getDY] != round($upper_width * $dbu)} continue
+      } elseif {[[$sbox getTechLayer] getName] ne "M8" || [$sbox getDY] != round($upper_width * $dbu)} {
+        continue
+      }
+      odb::dbSBox_destroy $sbox
+    }
+  }
+}
+
+# M8 straps over the macro row, across the whole core, where no rows stand. Each lies on one net's pins of every macro, so the stacks from
+# those pins to M9 pass through it and join it to the straps above.
+set tech       [[ord::get_db] getTech]
+set band_layer [$tech findLayer M8]
+set band_half  [expr {$band_width / 2}]
+set band_rows  {}
+foreach {net_name offset} $pin_offsets {
+  set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  set y [expr {$phase + $offset}]
+  while {$y - $band_half < $band_ly} { set y [expr {$y + $pin_pitch}] }
+  while {$y + $band_half <= $band_uy} {
+    odb::dbSBox_create $swire $band_layer $band_x0 [expr {round(($y - $band_half) * $dbu)}] \
+      $band_x1 [expr {round(($y + $band_half) * $dbu)}] STRIPE
+    dict lappend band_rows $net_name [expr {round($y * $dbu)}]
+    set y [expr {$y + $pin_pitch}]
+  }
+}
+
+# Each crossing of an M8 band strap with an M9 strap of its net gets a V8
+# array across the whole strap, where the strap lies wholly over the band. Over a macro the array replaces the stack's
+# two cuts, which alone left the band straps 3 ohm from M9, and over the
+# channels no stack joins the two layers at all.
+set cut      [expr {round(0.04 * $dbu)}]
+set cut_step [expr {round($cut_pitch_top * $dbu)}]
+lassign $band_cuts columns rows
+set params [odb::dbViaParams]
+$params setBottomLayer $band_layer
+$params setCutLayer [$tech findLayer V8]
+$params setTopLayer [$tech findLayer M9]
+$params setXCutSize $cut
+$params setYCutSize $cut
+$params setXCutSpacing [expr {$cut_step - $cut}]
+$params setYCutSpacing [expr {$cut_step - $cut}]
+$params setNumCutCols $columns
+$params setNumCutRows $rows
+$params setXBottomEnclosure [expr {(round($strap_width * $dbu) - ($columns - 1) * $cut_step - $cut) / 2}]
+$params setYBottomEnclosure [expr {(round($band_width * $dbu) - ($rows - 1) * $cut_step - $cut) / 2}]
+$params setXTopEnclosure [expr {(round($strap_width * $dbu) - ($columns - 1) * $cut_step - $cut) / 2}]
+$params setYTopEnclosure [expr {(round($band_width * $dbu) - ($rows - 1) * $cut_step - $cut) / 2}]
+set band_via [odb::dbVia_create $block band_via8]
+$band_via setViaGenerateRule [$tech findViaGenerateRule M9_M8]
+$band_via setViaParams $params
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set band_straps {}
+  set stack_cuts  {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
+          dict lappend stack_cuts [lindex [$sbox getViaXY] 1] $sbox
+        }
+        continue
+      }
+      if {[[$sbox getTechLayer] getName] ne "M9" || [$sbox getDX] > [$sbox getDY]} continue
+      if {[$sbox xMin] < $band_x0 || [$sbox xMax] > $band_x1} continue
+      lappend band_straps [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox xMin] [$sbox xMax]]
+    }
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set added 0
+  set replaced 0
+  foreach y [dict get $band_rows $net_name] {
+    set on_row [expr {[dict exists $stack_cuts $y] ? [dict get $stack_cuts $y] : {}}]
+    foreach sbox $on_row {
+      set cut_x [lindex [$sbox getViaXY] 0]
+      foreach strap $band_straps {
+        lassign $strap x strap_lx strap_ux
+        if {$cut_x >= $strap_lx && $cut_x <= $strap_ux} {
+          odb::dbSBox_destroy $sbox
+          incr replaced
+          break
+        }
+      }
+    }
+    foreach strap $band_straps {
+      odb::dbSBox_create $swire $band_via [lindex $strap 0] $y STRIPE
+      incr added
+    }
+  }
+  puts "band vias $net_name $added, replacing $replaced stack cuts"
+}
+
 # Where an M8 strap lies on a rail of its own net under an M9 strap, the
-# rail's stack and the strap each put a V8 array on the same spot, and the
-# cuts of the two break the cut spacing rule. The smaller array, the
-# stack's, is removed, since the strap's array joins the same two layers.
+# rail's stack and the strap each put a V8 array there, and the cuts of the
+# two break the cut spacing rule. Of two arrays of a net closer than the cut
+# spacing, the smaller is removed, since the larger joins the same layers.
+set cut_space [expr {round(0.057 * $dbu)}]
+set bin_size  [expr {2 * $dbu}]
 foreach net_name {VDD VSS} {
   set arrays {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -200,14 +335,39 @@ foreach net_name {VDD VSS} {
       if {![$sbox isVia]} continue
       set via [$sbox getBlockVia]
       if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
-      dict lappend arrays [$sbox getViaXY] $sbox
+      lappend arrays [list [expr {[$sbox getDX] * [$sbox getDY]}] $sbox]
     }
   }
-  dict for {spot boxes} $arrays {
-    if {[llength $boxes] < 2} continue
-    set ranked [lsort -integer -decreasing -index 0 [lmap box $boxes { list [expr {[$box getDX] * [$box getDY]}] $box }]]
-    foreach entry [lrange $ranked 1 end] { odb::dbSBox_destroy [lindex $entry 1] }
+  set bins {}
+  set removed 0
+  foreach entry [lsort -integer -decreasing -index 0 $arrays] {
+    set sbox [lindex $entry 1]
+    set x0 [expr {[$sbox xMin] - $cut_space}]
+    set y0 [expr {[$sbox yMin] - $cut_space}]
+    set x1 [expr {[$sbox xMax] + $cut_space}]
+    set y1 [expr {[$sbox yMax] + $cut_space}]
+    set keys {}
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+      for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} { lappend keys "$bx,$by" }
+    }
+    set clash 0
+    foreach key $keys {
+      if {![dict exists $bins $key]} continue
+      foreach kept [dict get $bins $key] {
+        lassign $kept kx0 ky0 kx1 ky1
+        if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} { set clash 1; break }
+      }
+      if {$clash} break
+    }
+    if {$clash} {
+      odb::dbSBox_destroy $sbox
+      incr removed
+      continue
+    }
+    set kept [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    foreach key $keys { dict lappend bins $key $kept }
   }
+  puts "V8 arrays of $net_name removed as duplicates: $removed"
 }
 
 # ----------------------------------------------------------------------------

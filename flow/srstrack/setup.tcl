@@ -109,20 +109,29 @@ set top_signal    M7
 # Resistance of the thick layers, which the platform leaves out.
 set thick_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
-# M9 straps stand close enough that every macro column sees both nets.
+# M9 straps alternate VDD and VSS every 2.7 um, each with stacks down to the
+# rails and to the macro pins below it.
 set rail_width    0.018
 set strap_width   1.6
-set strap_spacing 1.6
-set strap_pitch   10.8
+set strap_spacing 1.1
+set strap_pitch   5.4
 set cut_pitch_top 0.114
 
-# Each M8 strap lies over a rail of its own net and clears the rails of the
-# other net, whose stacks to M9 must pass it. VSS comes first on a VSS rail
-# and VDD three rails higher.
-set upper_width   0.288
-set upper_spacing 0.522
-set upper_pitch   5.4
-set upper_offset  2.7
+# Under the macro row's logic, every rail has an M8 strap of its own net
+# above it, so that the stacks of both nets pass through their own metal.
+set upper_width   0.22
+set upper_spacing 0.05
+set upper_pitch   0.54
+set upper_offset  0.54
+
+# Over the macro row, M8 straps lie on the macros' M4 supply pins, which
+# alternate VSS and VDD every 0.384 um from the macro's lower edge. Every
+# macro stands on the same 0.768 um phase, so that one set of straps
+# matches all of them.
+set pin_pitch     0.768
+set pin_offsets   {VSS 0.048 VDD 0.432}
+set band_width    0.34
+set band_cuts     {13 3}
 
 # ----------------------------------------------------------------------------
 # Scan
