@@ -24,6 +24,7 @@ a dot marks a stage not reached.
    r03   7d9e10d   placement    +6.6      0         .       .          .      10,554 um2   r03_placement_coefficient.rst
    r04   5000047   GDS          +13.3     0         +10.3   0          66     11,585 um2   r04_routed.rst
    r05   fc4a182   sign-off     +20.3     0         +10.3   0          0      11,497 um2   r05_signoff.rst
+   r06   69f0b09   power, ir    +12.9     0         +3.8    0          .      11,592 um2   r06_power_grid.rst
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
 
 The RTL was frozen at commit d9ba6ee, after run r05 had passed coverage and
