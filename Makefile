@@ -137,8 +137,9 @@ model:
 	MODEL_BUILD=$(abspath $(BUILD))/models models/run.sh
 
 # the test command of the README, which CI runs
-TEST_STEPS := unit bench mutants coverage xcheck place check-floorplan gated-share scan-check early \
-              cts check-clock-tree route finish route-check vt-mix eqcheck picture
+TEST_STEPS := unit bench mutants coverage xcheck bench-two-lanes place check-floorplan gated-share scan-check \
+              early cts check-clock-tree route finish route-check vt-mix eqcheck eco eco-vt-mix \
+              eco-gated-share idle-power views-check picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -308,25 +309,37 @@ gated-share: $(OUT)/placed.odb
 
 .PHONY: signoff
 
-# Every level from a clean build to GDS, the whole sign-off and the project's
-# own checks of the targets that sign-off does not measure. Runs outside CI.
+# Every level from a clean build to GDS and the Vt-swap ECO, the whole
+# sign-off of the layout before and after the ECO, and the project's own
+# checks of the targets that sign-off does not measure, on the database
+# handed off where the target is measured after the ECO. Runs outside CI.
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
-              eqcheck idle-power views-check
+              eqcheck eco-vt-mix eco-gated-share idle-power views-check
 
 signoff:
 	rm -rf $(OUT)
-	$(MAKE) finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	scripts/run_steps.sh $(OWN_CHECKS)
-
+	$(MAKE) eco
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run signoff/$(LEVEL)_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_eco -j $(THREADS) || status=1; \
+	scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # signoff/srstrack.power.toml is made here from the final DEF and committed
 power-sources: $(FINAL)/$(LEVEL).def
 	python3 scripts/power_sources.py $< signoff/$(LEVEL).power.toml
 
 # ----------------------------------------------------------------------------
-# Idle power and hand-off views
+# Idle power, hand-off views and the Vt-swap ECO
 # ----------------------------------------------------------------------------
+
+# The database after the Vt-swap ECO is the one handed off, so idle power
+# and the views are taken from it.
+HANDOFF      := $(OUT)/eco
+IDLE_NETLIST ?= $(HANDOFF)/$(LEVEL).v
+IDLE_SPEF    ?= $(HANDOFF)/$(LEVEL).ss.spef
+VIEWS_SOURCE ?= $(HANDOFF)/$(LEVEL).odb
 
 include mk/idle.mk
 include mk/views.mk
+include mk/eco.mk
