@@ -59,8 +59,10 @@ high during shift. No chain crosses a clock domain.
 6. Views
 ========
 
-The views of the block are written from the final layout by ``make views``
-into ``build/srstrack/views``, as the table below lists. The corners are those
+The views of the block are written from the layout after the Vt-swap ECO
+(``build/srstrack/eco``) by ``make views`` into ``build/srstrack/views``, as
+the table below lists. The GDS of that layout is
+``build/srstrack/eco/srstrack.gds``. The corners are those
 of the kit's libraries, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF
 at 0.77 V and 0 C.
 
@@ -110,5 +112,5 @@ netlist's ports, each model has the clock pins, setup and hold arcs on every
 stream input that is read and a clock-to-output arc on every stream output
 that is not constant, and the clock-to-output times and minimum periods fall
 from SS to TT to FF. ``make views VIEWS_SOURCE=DB`` writes the views of
-another database, such as one after an ECO, whose netlist and SPEF files
-must stand beside it under the same name.
+another database, such as the final one before the ECO, whose netlist and
+SPEF files must stand beside it under the same name.

@@ -365,6 +365,17 @@ Synthesis uses RVT and LVT. SLVT is used only where timing repair needs it, on
 at most 28% of cells. After closure a Vt-swap ECO on the routed database raises
 RVT to at least 35% of cells, with no new setup or hold violation.
 
+The ECO (``eco/vt_swap.tcl``) changes only the flavour of cells in their own
+footprint, so no cell or wire moves and only the GDS, netlist and
+parasitics are written again. SLVT cells go to LVT first, since SLVT leaks
+several times more, and then every LVT and SLVT cell is offered RVT, most
+setup slack first. A swap is kept only if every pin that it reaches keeps
+20 ps of setup slack at SS, because sign-off's own extraction read up to
+17 ps less than the flow's at single endpoints. The swaps are replayed at
+FF, where any that takes hold below its start or below 5 ps is dropped.
+Clock nets, clock gates, flip-flops and the SRAM clock buffers are never
+touched. The database after the ECO is the one handed off.
+
 9. Verification
 ===============
 

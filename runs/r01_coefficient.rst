@@ -35,4 +35,4 @@ write-back. The scoreboard grows to seven slots, a repeated entry issues every
 slack for the Vt swap on these paths.
 
 Not checked here: the whole block at this stage, and the lanes' input paths,
-which gatesyn left unbuffered.
+which synthesis left unbuffered.
