@@ -43,10 +43,13 @@ foreach {kind range} [list signal $signal_layers clock $clock_layers] {
 # Core and start utilization
 # ----------------------------------------------------------------------------
 
-set core [$block getCoreArea]
-set die  [$block getDieArea]
-set core_width  [um [$core dx]]
-set core_height [um [$core dy]]
+# No rows stand beside the macro row, so the rows do not span the core, and
+# the core is taken as the die less its margin.
+set die      [$block getDieArea]
+set margin   [expr {round($core_margin * $dbu)}]
+set core_top [expr {[$die yMax] - $margin}]
+set core_width  [um [expr {[$die dx] - 2 * $margin}]]
+set core_height [um [expr {[$die dy] - 2 * $margin}]]
 set ratio [expr {$core_width / $core_height}]
 if {abs($ratio - 1.5) > 0.01} {
   fault [format "core is %.1f x %.1f um, a ratio of %.3f, not 3:2" $core_width $core_height $ratio]
@@ -105,8 +108,8 @@ set banks {}
 foreach x [lsort -integer [dict keys $columns]] {
   set column [dict get $columns $x]
   set top [tcl::mathfunc::max {*}[lmap inst $column { [$inst getBBox] yMax }]]
-  if {[um [expr {[$core yMax] - $top}]] > 1.0} {
-    fault "macro column at x = [format %.1f [um $x]] um stops [format %.1f [um [expr {[$core yMax] - $top}]]] um below the north edge"
+  if {[um [expr {$core_top - $top}]] > 1.0} {
+    fault "macro column at x = [format %.1f [um $x]] um stops [format %.1f [um [expr {$core_top - $top}]]] um below the north edge"
   }
   set sides [lsort -unique [lmap inst $column { pin_side $inst }]]
   if {[llength $sides] != 1} { fault "macro column at x = [format %.1f [um $x]] um mixes pin sides" }
