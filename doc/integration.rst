@@ -106,7 +106,7 @@ wires and the TT model is written with them. The SDC files source the
 sign-off helper ``/opt/signoff/sdc.tcl``, which counts the port budgets from
 the mean clock arrival at the block's registers.
 
-Hold at FF is the block's thinnest margin, +3.9 ps in sign-off (run r07),
+Hold at FF is the block's thinnest margin, +10.3 ps in sign-off (run r08),
 on a scan input path in functional mode. Flat timing at the chip level can
 read hold a few picoseconds worse than the block alone, so hold into and
 inside the block must be checked at the chip level with the chip's own

@@ -26,12 +26,11 @@ a dot marks a stage not reached.
    r05   fc4a182   sign-off     +20.3     0         +10.3   0          0      11,497 um2   r05_signoff.rst
    r06   69f0b09   power, ir    +12.9     0         +3.8    0          .      11,592 um2   r06_power_grid.rst
    r07   baf2007   ECO          +16.9     0         +3.9    0          0      11,541 um2   r07_vt_swap.rst
+   r08   90a82c3   ECO          +16.9     0         +10.3   0          0      11,692 um2   r08_hold_margin.rst
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
 
 The RTL was frozen at commit d9ba6ee, after run r05 had passed coverage and
 mutants on it. runs/signoff.csv holds the figures that sign-off's ``--record``
-wrote: those of the configuration after the ECO from r07, and those of the
-configuration before it from r05, with the areas and wire length renewed in
-r07. Run r07's layout after
-the Vt-swap ECO is the one handed off, and it is signed off.
+wrote for both configurations in run r08. Run r08's layout after the
+Vt-swap ECO is the one handed off, and it is signed off.
 
