@@ -167,9 +167,20 @@ module ahb_regs (
 
   logic [31:0] read_value;
   logic  [3:0] readback_word_index;
+  logic [31:0] readback_word_value;
 
-  // RB_DATA spans word addresses 8 to 17, so four bits wrap onto 0 to 9
+  // RB_DATA spans word addresses 8 to 17, so four bits wrap onto 0 to 9.
+  // Indexes 10 to 15 name no word and select zero.
   assign readback_word_index = data_address[3:0] - 4'd8;
+
+  always_comb begin
+    readback_word_value = 32'd0;
+    for (int w = 0; w < 10; w++) begin
+      if (readback_word_index == 4'(w)) begin
+        readback_word_value = readback_data[w*32 +: 32];
+      end
+    end
+  end
 
   always_comb begin
     read_value = 32'd0;
@@ -185,7 +196,7 @@ module ahb_regs (
     end else if (data_address == RB_ENTRY_ADDRESS) begin
       read_value = {22'd0, readback_entry};
     end else if ((data_address >= RB_DATA_FIRST) && (data_address <= RB_DATA_LAST)) begin
-      read_value = readback_data[readback_word_index * 32 +: 32];
+      read_value = readback_word_value;
     end
   end
 

@@ -136,6 +136,17 @@ module egress (
 
   logic         head_clk;
   logic [243:0] head_word;
+  logic [244:0] head_entry;
+
+  // Index 7 names no entry, so it selects zero
+  always_comb begin
+    head_entry = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_pointer[2:0] == 3'(e)) begin
+        head_entry = stored[e];
+      end
+    end
+  end
 
   clock_gate head_gate (
     .clk         (clk),
@@ -145,7 +156,7 @@ module egress (
   );
 
   always_ff @(posedge head_clk) begin
-    head_word <= stored[read_pointer[2:0]][243:0];
+    head_word <= head_entry[243:0];
   end
 
   // Copies of the valid and last bits serve the ports alone
@@ -153,7 +164,7 @@ module egress (
   logic port_last;
   logic stored_last;
 
-  assign stored_last = stored[read_pointer[2:0]][244];
+  assign stored_last = head_entry[244];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
