@@ -138,7 +138,7 @@ model:
 
 # the test command of the README, which CI runs
 TEST_STEPS := unit bench mutants coverage xcheck bench-two-lanes place check-floorplan gated-share scan-check \
-              early cts check-clock-tree route finish route-check vt-mix eqcheck eco eco-vt-mix \
+              early cts check-clock-tree route finish route-check vt-mix equivalence eco eco-vt-mix \
               eco-gated-share idle-power views-check picture
 
 test:
@@ -220,18 +220,18 @@ bench-two-lanes:
 # Equivalence
 # ----------------------------------------------------------------------------
 
-.PHONY: eqcheck eqcheck-synth
+.PHONY: equivalence equivalence-synth
 
 # The last netlist of the flow is the final one. The scan chains drive
 # scan_out there, so it leaves that check, and scan_en is held low.
-EQCHECK_NETLIST       ?= $(FINAL)/$(LEVEL).v
-EQCHECK_SYNTH_NETLIST ?= $(SYNTH_OUT)/$(LEVEL).v
+EQUIV_NETLIST       ?= $(FINAL)/$(LEVEL).v
+EQUIV_SYNTH_NETLIST ?= $(SYNTH_OUT)/$(LEVEL).v
 
-eqcheck: $(FINAL)/$(LEVEL).def
-	$(call EQCHECK_RUN,final,$(EQCHECK_NETLIST),scan_out,scan_en)
+equivalence: $(FINAL)/$(LEVEL).def
+	$(call EQUIVALENCE_RUN,final,$(EQUIV_NETLIST),scan_out,scan_en)
 
-eqcheck-synth: $(SYNTH_OUT)/$(LEVEL).v
-	$(call EQCHECK_RUN,synth,$(EQCHECK_SYNTH_NETLIST))
+equivalence-synth: $(SYNTH_OUT)/$(LEVEL).v
+	$(call EQUIVALENCE_RUN,synth,$(EQUIV_SYNTH_NETLIST))
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and final layout
@@ -314,11 +314,11 @@ gated-share: $(OUT)/placed.odb
 # checks of the targets that sign-off does not measure, on the database
 # handed off where the target is measured after the ECO. Runs outside CI.
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
-              eqcheck eco-vt-mix eco-gated-share idle-power views-check
+              equivalence eco-vt-mix eco-gated-share idle-power views-check
 
 signoff:
 	rm -rf $(OUT)
-	$(MAKE) eco
+	$(MAKE) gds eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	signoff run signoff/$(LEVEL)_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_eco -j $(THREADS) || status=1; \
