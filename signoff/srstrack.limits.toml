@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size is about 80,000 cells at four lanes; this is a ceiling of twice that
-cells = 160000
+# planned size, corrected after the first synthesis at four lanes, is about
+# 64,000 cells; this is a ceiling of twice that
+cells = 128000
 
 [limits]
 ir_drop_pct = 2.5
@@ -93,3 +94,13 @@ max    = 2080
 [[goal]]
 figure = "bench_ingress_cycles"
 max    = 2080
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 3:2 core at 62% starting utilization of the frozen netlist's cells and
+# macros, with its margin: a die of 241.49 by 162.54 um
+[[goal]]
+figure = "die_area_um2"
+max    = 39260
