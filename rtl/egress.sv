@@ -138,14 +138,18 @@ module egress (
   logic [243:0] head_word;
   logic [244:0] head_entry;
 
-  // Index 7 names no entry, so it selects zero
+  // Index 7 names no entry. It repeats entry 6, so that the select stays a
+  // plain multiplexer tree, as small as one with a don't-care there.
   always_comb begin
-    head_entry = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (read_pointer[2:0] == 3'(e)) begin
-        head_entry = stored[e];
-      end
-    end
+    case (read_pointer[2:0])
+      3'd0:    head_entry = stored[0];
+      3'd1:    head_entry = stored[1];
+      3'd2:    head_entry = stored[2];
+      3'd3:    head_entry = stored[3];
+      3'd4:    head_entry = stored[4];
+      3'd5:    head_entry = stored[5];
+      default: head_entry = stored[6];
+    endcase
   end
 
   clock_gate head_gate (
