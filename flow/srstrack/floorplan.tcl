@@ -16,8 +16,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ----------------------------------------------------------------------------
 
-# Cells and macros of the synthesized netlist fill the core to the start
-# utilization. The core is a 3:2 rectangle, wider than tall.
+# The die is fixed. Cells and macros of the synthesized netlist are counted
+# against it, and a netlist that moves the start utilization off 62% stops
+# the floorplan, because the outline would then no longer fit it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,16 +31,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+set core_lx     $core_margin
+set core_ly     $core_margin
+set die_ux      $die_width
+set die_uy      $die_height
+set core_ux     [expr {$die_ux - $core_margin}]
+set core_uy     [expr {$die_uy - $core_margin}]
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux  [expr {$core_ux + $core_margin}]
-set die_uy  [expr {$core_uy + $core_margin}]
+set sites [expr {$core_width / $site_width}]
+set rows  [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error "the core of [format %.3f $core_width] x [format %.3f $core_height] um is not a whole number of sites and rows"
+}
+
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($start_utilization - $utilization) > 0.005} {
+  error [format "the netlist fills %.3f of the fixed core, not %.2f" $start_utilization $utilization]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_ux $die_uy] \
@@ -429,7 +439,11 @@ puts $report [format "%-20s %10.2f" core_width_um   $core_width]
 puts $report [format "%-20s %10.2f" core_height_um  $core_height]
 puts $report [format "%-20s %10.1f" cell_area_um2   $cell_area]
 puts $report [format "%-20s %10.1f" macro_area_um2  $macro_area]
-puts $report [format "%-20s %10.3f" utilization     [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-20s %10.2f" die_width_um    $die_width]
+puts $report [format "%-20s %10.2f" die_height_um   $die_height]
+puts $report [format "%-20s %10.1f" die_area_um2    [expr {$die_width * $die_height}]]
+puts $report [format "%-20s %10.3f" utilization     $start_utilization]
+puts $report [format "%-20s %10.3f" utilization_plan $utilization]
 puts $report [format "%-20s %10.2f" macro_row_um    $row_width]
 puts $report [format "%-20s %10d"   scan_flops      $swapped]
 close $report

@@ -48,9 +48,13 @@ set clock_gate_master ICGx2_ASAP7_75t_L
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline was frozen with the RTL: a 3:2 core that the frozen netlist
+# filled to 62%, with its margin. The chip plans around these numbers.
 set utilization   0.62
 set aspect        1.5
 set core_margin   2.16
+set die_width     241.488
+set die_height    162.54
 set site_width    0.054
 set row_height    0.27
 
