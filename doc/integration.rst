@@ -38,9 +38,22 @@ In scan shift both clocks run at 200 MHz.
 The ingress port faces the channel estimator at the west edge, the egress port
 faces the beamforming weight engine at the east edge, and the AHB-Lite port,
 slot strobe, clocks, resets and scan ports are on the south edge. The block is
-timed with each input driven by a BUFx2 and each output loaded with 5 fF, and
-with the outside delays of the specification, section 6.2, counted from the mean
-clock arrival at the block's registers.
+timed with each input driven by a BUFx2, with the outside delays of the
+specification, section 6.2, counted from the mean clock arrival at the block's
+registers, and with these output loads:
+
+.. table::
+
+   ========================================================= =========
+   Outputs                                                   Load
+   ========================================================= =========
+   ingress_tready, scan_out                                  5 fF
+   egress_tvalid, egress_tdata, egress_tlast                 10 fF
+   ahb_hreadyout, ahb_hresp, ahb_hrdata                      10 fF
+   ========================================================= =========
+
+A chip that loads an output more heavily must time that port again from the
+block's Liberty model.
 
 4. Power
 ========

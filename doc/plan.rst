@@ -203,22 +203,31 @@ delay leaves the rest of the period, less the uncertainty, to the block.
 
 .. table::
 
-   ================ =========== ========== ===============================================
-   Port group       Clock       Outside    Inside
-   ================ =========== ========== ===============================================
-   ingress          core_clk    285 ps     403 ps, to the skid register at the west edge
-   egress           core_clk    355 ps     333 ps, from the FIFO register at the east edge
-   slot_strobe      core_clk    390 ps     298 ps, to the capture register at the south
-   core_rst_n       core_clk    100 ps     233 ps through egress_tvalid, 303 ps through
-                                           ingress_tready, 588 ps to the reset registers
-   AHB-Lite         ahb_hclk    900 ps     1,040 ps
-   ================ =========== ========== ===============================================
+   ================ =========== ========== =========================================== ===========
+   Port group       Clock       Outside    Inside                                      Output load
+   ================ =========== ========== =========================================== ===========
+   ingress          core_clk    285 ps     403 ps, to the skid register at the west    5 fF
+                                           edge
+   egress           core_clk    355 ps     333 ps, from the FIFO register at the east  10 fF
+                                           edge
+   slot_strobe      core_clk    390 ps     298 ps, to the capture register at the      none
+                                           south
+   core_rst_n       core_clk    100 ps     233 ps through egress_tvalid, 303 ps        none
+                                           through ingress_tready, 588 ps to the
+                                           reset registers
+   AHB-Lite         ahb_hclk    900 ps     1,040 ps                                    10 fF
+   scan_out         scan clock  shift only shift only                                  5 fF
+   ================ =========== ========== =========================================== ===========
 
-The timing unit, the estimator and the weight engine are taken to drive the
-ports with a cell no stronger than BUFx2 and to present 5 fF, so the block is
-not timed against a kinder neighbour than the chip will give it. core_rst_n
-must be launched by a register beside the block's south edge (integration
-notes).
+Every input is taken to be driven by a cell no stronger than BUFx2, so the
+block is not timed against a kinder neighbour than the chip will give it. An
+output that feeds a neighbour's input pin over a short wire (ingress_tready to
+the estimator, scan_out to the chip's scan logic) is loaded with 5 fF. The
+egress port crosses a channel to the weight engine and the AHB-Lite read
+data and response fan out on the fabric's bus, so those outputs are loaded
+with 10 fF. The constraints and both sign-off configurations use these
+loads. core_rst_n must be launched by a register beside the block's south
+edge (integration notes).
 
 6.3 Crossings
 -------------

@@ -34,12 +34,16 @@ name     = ["core_rst_n"]
 modes    = ["func"]
 input_ns = [0.0, 0.100]
 
-# every input driven by a BUFx2 and every output loaded with 5 fF
-# (specification, section 6.2)
+# every input driven by a BUFx2, and outputs loaded with 5 fF, or 10 fF
+# where they cross a channel or a bus (specification, section 6.2)
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name    = ["egress_tvalid", "egress_tdata*", "egress_tlast", "ahb_hreadyout", "ahb_hresp", "ahb_hrdata*"]
+load_ff = 10
 
 # scan ports are held still in functional mode and carry the core budget
 [[timing.port]]
