@@ -65,7 +65,8 @@
       "+test=fabric_reset +seed=8",
       "+test=both_resets +seed=9",
       "+test=limits +seed=10",
-      "+test=mixed +seed=11"
+      "+test=mixed +seed=11",
+      "+test=fabric_clock_stop +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -144,6 +144,16 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
      - low
      - Corrected in the specification, section 2.2 (row 7)
      - make bench-two-lanes (test=workload and test=holdoff at two lanes: walk 4,135 cycles, repeat interval 16)
+   * - 24
+     - The constraints loaded the egress and AHB-Lite outputs with 10 fF while sign-off and the integration notes took 5 fF for every output, so sign-off was kinder than the layout's closure
+     - medium
+     - The specification, section 6.2, gives one load for each port group (10 fF for egress and AHB-Lite, 5 fF for the rest), and the constraints, both sign-off configurations and the integration notes use it
+     - run r09 (sign-off of both configurations with the per-port loads)
+   * - 25
+     - The floorplan derived the outline from each netlist, so any later netlist moved the die that the chip plans around
+     - medium
+     - The die of 241.49 by 162.54 um is fixed in the level's settings (section 7.1), and the floorplan stops when a netlist fills the core more than half a point away from 62%
+     - run r09 (floorplan report: 61.8% in the fixed core)
 
 2. Checked and found to close
 =============================

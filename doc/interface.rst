@@ -55,6 +55,11 @@ the table below.
 Scan chains are stitched in the layout. In the RTL, scan_in is not read and
 scan_out is driven low. scan_en is the test enable of every clock gate.
 
+ahb_hclk may be stopped, held low, for any number of cycles while core_clk runs.
+The core goes on accepting estimates, taking strobes and walking. Every bound
+that this document gives in ahb_hclk cycles counts only the cycles in which
+ahb_hclk runs. Section 5 gives what STATUS and COUNTS show after a restart.
+
 2. Formats
 ==========
 
@@ -318,7 +323,11 @@ estimate whose entry is in flight waits in the ingress register. It issues in
 the cycle in which the earlier operation on that entry writes back, or at the
 next issue phase after it, so that its read sees the written word. A stream of
 estimates for a single entry is therefore accepted at exactly one beat every 14
-cycles once the skid buffer is full.
+cycles once the skid buffer is full. Two estimates for one entry that are
+accepted an even number of cycles t apart, with nothing else in flight when the
+first is accepted, issue max(t, 14) cycles apart. The second waits max(t, 14) - t
+cycles longer than an estimate for another entry would, and once the skid buffer
+is full the estimates behind it are accepted that much later.
 
 4.8 Egress
 ----------
@@ -382,6 +391,14 @@ STATUS and COUNTS are a copy of the core's state that is refreshed at least ever
 16 ahb_hclk cycles. After an OVERRUN clear the bit may read one for that time.
 DROPPED saturates at 0xFFFF. WALKS counts walks modulo 2^16 and increments when
 a walk's last operation issues.
+
+The copy is not refreshed while ahb_hclk is stopped, and a read just after the
+clock restarts may return the values from before the stop. From the 16th
+ahb_hclk cycle after the restart, STATUS and COUNTS show the core's current
+values, whichever fields changed during the stop. The status crossing first
+completes the transfer that was open at the stop and then sends the current
+state, which takes at most eight ahb_hclk cycles at the clock frequencies of
+section 1.
 
 A write to RB_ENTRY starts a read-back of that entry, which issues as an
 operation in the core. It passes the same hold-off compare as an estimate and

@@ -246,9 +246,12 @@ check.
 
 The core is a 3:2 rectangle, wider than tall, sized for 62% utilization of cells
 and macros at synthesis. The macros take 14,045 um2 (eight of 16.72 x 84 um and
-four of 16.72 x 42 um). With about 14,000 um2 of cells the core is about 260 by
-173 um. The floorplan script derives the outline from the synthesized netlist,
-so the figure follows the measured area.
+four of 16.72 x 42 um). The frozen netlist's 9,202 um2 of cells gave a core of
+237.17 by 158.22 um (4,392 sites by 586 rows) and, with a 2.16 um margin, a die
+of 241.49 by 162.54 um (39,252 um2). The outline was fixed at the RTL freeze,
+because the chip plans around it. The level's settings hold the die as numbers,
+and the floorplan stops when a netlist fills the fixed core more than half a
+point away from 62%.
 
 7.2 Macros
 ----------
@@ -393,23 +396,28 @@ first. The self-checking testbench ``srstrack_tb`` is written from the
 interface document by another author than the RTL's and checks every egress
 beat against the model. Its runs cover a sustained workload with the two
 throughput figures, egress back-pressure, hold-off and repeated tags, stale
-tags, read-back, control changes, each reset alone and both together, and the
-arithmetic at its limits. The two fixed latencies are shown at the ports. The
-ordering of operations on one entry is model-checked (``make model``, see the
-protocol models document).
+tags, read-back, control changes, each reset alone and both together, the
+fabric clock stopped across walks, and the arithmetic at its limits. The two
+fixed latencies are measured at the ports (bench figures
+``holdoff_decision_cycles`` and ``writeback_cycles``). The ordering of
+operations on one entry is model-checked (``make model``, see the protocol
+models document).
 
-Four mutants of the sign-off mutant check survive the testbench. None is
+Three mutants of the sign-off mutant check survive the testbench. None is
 tested, because no behaviour that the interface document specifies tells it
-apart from the design. One (``cdc.status_sent`` bit 32 held high) only fails to
-refresh STATUS and COUNTS when the sole change since the last status word is
-bit 3 of WALKS rising, which needs eight walks without a status handshake, so
-ahb_hclk would have to stop. The other (``cdc.control_pending`` held high) sends
-the unchanged control word again without end, which only lengthens the
-crossing's latency within the stated bound of eight ahb_hclk cycles. A third (bit 35 of the
-first carry-save level of the coefficient divider held low) changes the result
-only when the smaller accumulator magnitude reaches 2^27, which section 3.3
-rules out. A bounded proof over the cycle-4 logic found no such input, and
-3.75 million random and corner inputs in range gave no difference. The fourth
+apart from the design. One (``cdc.control_pending`` held high) sends the
+unchanged control word again without end, which only lengthens the crossing's
+latency within the stated bound of eight ahb_hclk cycles. A second (bit 35 of
+the first carry-save level of the coefficient divider held low) changes the
+result only when the smaller accumulator magnitude reaches 2^27, which section
+3.3 rules out. A bounded proof over the cycle-4 logic found no such input, and
+3.75 million random and corner inputs in range gave no difference. The third
 (the status request of the fabric crossing inverted outside reset) keeps
 refreshing STATUS at the specified clocks and only stalls it when the two
 clocks stand in a whole-number ratio, which the specification does not allow.
+
+The mutant with ``cdc.status_sent`` bit 32 held high fails to refresh STATUS
+and COUNTS when the only change since the last status word is bit 3 of WALKS
+rising. The interface document allows ahb_hclk to stop, and the run
+``fabric_clock_stop`` stops it across eight walks that leave every other field
+as it was, so this mutant is caught.

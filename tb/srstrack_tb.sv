@@ -12,6 +12,7 @@ interface srstrack_tb_bus;
   logic         egress_tready;
   logic         slot_strobe;
   logic         ahb_hclk;
+  logic         ahb_hclk_hold;
   logic         ahb_hresetn;
   logic         ahb_hsel;
   logic [11:0]  ahb_haddr;
@@ -1680,6 +1681,168 @@ module srstrack_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Fixed latencies at the ports
+    // ------------------------------------------------------------------------
+
+    // Beats of a trial are driven after the source's own step, which drops
+    // ingress_tvalid once a beat is taken, so that back-to-back beats hold.
+    localparam real TrialDriveDelay = 2.0 * CoreDriveDelay;
+    localparam int  TrialFillers    = 8;
+    localparam int  TrialOffsets    = RepeatInterval / IssueInterval + 2;
+
+    int trial_entry;
+
+    task trial_step();
+      @(posedge bus.core_clk);
+      #(TrialDriveDelay);
+    endtask
+
+    // offer one beat until it is taken and return the edge that took it
+    task trial_beat(int entry, output int taken, input string where);
+      int waited;
+      bus.ingress_tdata  = make_estimate(entry, model.slot_counter, random_samples(0));
+      bus.ingress_tvalid = 1'b1;
+      waited = 0;
+      do begin
+        trial_step();
+        waited++;
+      end while (!ingress_accepted_now && waited < 200);
+      bus.ingress_tvalid = 1'b0;
+      taken = core_cycle;
+      if (!ingress_accepted_now) begin
+        fail($sformatf("%s: estimate for entry %0d never taken", where, entry));
+      end
+    endtask
+
+    // A first estimate is taken at an edge whose count is phase modulo the
+    // issue interval, and a second one offset edges later, with fillers for
+    // other entries behind it. Once the fillers fill the skid buffer, each is
+    // taken a fixed time after an issue, so the last one's edge moves by
+    // exactly the second estimate's hold-off.
+    task offset_trial(bit same_entry, int offset, int phase, output int tail);
+      int    first_entry;
+      int    second_entry;
+      int    first_taken;
+      int    second_taken;
+      int    taken;
+      string where;
+
+      first_entry  = trial_entry;
+      second_entry = same_entry ? first_entry : first_entry + 1;
+      where = $sformatf("hold-off trial, offset %0d, phase %0d, %s entry", offset, phase,
+                        same_entry ? "same" : "other");
+
+      // idle block, first edge on the phase
+      repeat (40) trial_step();
+      while ((core_cycle + 1) % IssueInterval != phase) begin
+        trial_step();
+      end
+
+      trial_beat(first_entry, first_taken, where);
+      repeat (offset - 1) trial_step();
+      trial_beat(second_entry, second_taken, where);
+      if (second_taken != first_taken + offset) begin
+        fail($sformatf("stimulus: %s: second estimate taken %0d edges after the first", where,
+                       second_taken - first_taken));
+      end
+      for (int index = 0; index < TrialFillers; index++) begin
+        trial_beat(first_entry + 2 + index, taken, where);
+      end
+      tail = taken - second_taken;
+      trial_entry += TrialFillers + 2;
+    endtask
+
+    // Offsets are whole issue intervals, so that both estimates meet the
+    // issue phase alike. The window is the first offset at which an estimate
+    // for the same entry is not held. A held one issues a fixed number of
+    // cycles after the first, which equals the window when hold-off is decided
+    // in the cycle that the entry's write-back frees it.
+    task measure_fixed_latencies();
+      int    hold [TrialOffsets];
+      int    tail_same;
+      int    tail_other;
+      int    offset;
+      int    window;
+      int    issue_lag;
+      int    writeback_worst;
+      int    decision_worst;
+      int    first_entry;
+      string profile;
+
+      trial_entry = 2 * random_below(64);
+      first_entry = trial_entry;
+      writeback_worst = 0;
+      decision_worst  = 0;
+
+      for (int phase = 0; phase < IssueInterval; phase++) begin
+        profile = "";
+        for (int step = 0; step < TrialOffsets; step++) begin
+          offset = (step + 1) * IssueInterval;
+          offset_trial(1'b0, offset, phase, tail_other);
+          offset_trial(1'b1, offset, phase, tail_same);
+          hold[step] = tail_same - tail_other;
+          profile = {profile, $sformatf(" %0d:%0d", offset, hold[step])};
+        end
+        $display("hold-off by offset at phase %0d (offset:cycles held):%s", phase, profile);
+
+        // window and issue lag
+        window    = 0;
+        issue_lag = -1;
+        for (int step = 0; step < TrialOffsets; step++) begin
+          offset = (step + 1) * IssueInterval;
+          if (hold[step] < 0) begin
+            fail($sformatf("hold-off trial at phase %0d, offset %0d: the same entry went %0d cycles ahead of another",
+                           phase, offset, -hold[step]));
+          end else if (hold[step] == 0) begin
+            if (window == 0) begin
+              window = offset;
+            end
+          end else if (window != 0) begin
+            fail($sformatf("hold-off trial at phase %0d: held %0d cycles at offset %0d, after none at offset %0d",
+                           phase, hold[step], offset, window));
+          end else if (issue_lag < 0) begin
+            issue_lag = offset + hold[step];
+          end else if (offset + hold[step] != issue_lag) begin
+            fail($sformatf("hold-off trial at phase %0d: held estimate issues %0d cycles after the first at offset %0d, %0d before",
+                           phase, offset + hold[step], offset, issue_lag));
+          end
+        end
+        if (window == 0 || issue_lag < 0) begin
+          fail($sformatf("hold-off trial at phase %0d: no window found (%s)", phase, profile));
+        end else begin
+          if (window > writeback_worst) begin
+            writeback_worst = window;
+          end
+          if (issue_lag - window > decision_worst) begin
+            decision_worst = issue_lag - window;
+          end
+        end
+      end
+
+      if (Lanes == 4) begin
+        $display("FIGURE holdoff_decision_cycles %0d", decision_worst);
+        $display("FIGURE writeback_cycles %0d", writeback_worst);
+      end else begin
+        $display("FIGURE holdoff_decision_cycles_%0d_lanes %0d", Lanes, decision_worst);
+        $display("FIGURE writeback_cycles_%0d_lanes %0d", Lanes, writeback_worst);
+      end
+      if (decision_worst != 0) begin
+        fail($sformatf("hold-off decided %0d cycles after the write-back that frees the entry, expected in that cycle",
+                       decision_worst));
+      end
+      if (writeback_worst > RepeatInterval) begin
+        fail($sformatf("read to write-back takes up to %0d cycles, limit %0d", writeback_worst, RepeatInterval));
+      end
+
+      // each pair of the same entry applied in order
+      for (int entry = first_entry; entry < trial_entry; entry += TrialFillers + 2) begin
+        if ((entry - first_entry) / (TrialFillers + 2) % 2 == 1) begin
+          read_back(entry, "hold-off trial");
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test: hold-off of repeated entries
     // ------------------------------------------------------------------------
 
@@ -1692,6 +1855,8 @@ module srstrack_tb;
 
       deadline = 85000 * core_period;
       start_up(1'b1, 1'b1, 3);
+
+      measure_fixed_latencies();
 
       // one entry back to back
       entry = random_below(Entries);
@@ -2815,23 +2980,134 @@ module srstrack_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: fabric clock stopped while the core runs
+    // ------------------------------------------------------------------------
+
+    localparam int StatusRefreshCycles = 16;
+
+    task stop_fabric_clock(string where);
+      if (ahb_requests.size() != 0 || address_valid || data_valid) begin
+        fail($sformatf("stimulus: %s: fabric clock stopped during a transfer", where));
+      end
+      bus.ahb_hclk_hold = 1'b1;
+      core_step(4);
+    endtask
+
+    // The data phases sample STATUS after the refresh bound and COUNTS one
+    // fabric cycle later. The core is idle and stays as it was at the restart.
+    task restart_and_check(string where);
+      ahb_result_t status;
+      ahb_result_t counts;
+      int          status_id;
+      int          counts_id;
+      logic [31:0] expected_status;
+      logic [31:0] expected_counts;
+
+      expected_status = {6'h00, model.slot_counter, 11'h000, 1'b0, 1'b0, overrun, 1'b0, 1'b0};
+      expected_counts = {16'(model.walks), 16'(model.dropped)};
+
+      bus.ahb_hclk_hold = 1'b0;
+      repeat (StatusRefreshCycles - 1) @(posedge bus.ahb_hclk);
+      status_id = ahb_post(1'b0, AddressStatus, '0, 3'd2);
+      counts_id = ahb_post(1'b0, AddressCounts, '0, 3'd2);
+      ahb_wait(status_id, status);
+      ahb_wait(counts_id, counts);
+
+      if (status.error || status.lost || counts.error || counts.lost) begin
+        fail($sformatf("%s: STATUS or COUNTS read not answered OKAY after the restart", where));
+      end
+      if (status.data !== expected_status) begin
+        fail($sformatf("%s: STATUS reads %h %0d fabric cycles after the restart, expected %h (SLOT %0d, OVERRUN %0d)",
+                       where, status.data, StatusRefreshCycles, expected_status, model.slot_counter, overrun));
+      end
+      if (counts.data !== expected_counts) begin
+        fail($sformatf("%s: COUNTS reads WALKS %0d DROPPED %0d %0d fabric cycles after the restart, expected %0d and %0d",
+                       where, counts.data[31:16], counts.data[15:0], StatusRefreshCycles, expected_counts[31:16],
+                       expected_counts[15:0]));
+      end
+    endtask
+
+    task test_fabric_clock_stop();
+      logic [9:0] slot;
+
+      deadline = 90000 * core_period;
+      start_up(1'b1, 1'b1, 2);
+      slot_of(200, 20, "before the fabric clock stops");
+      while (model.walks % 16 >= 8) begin
+        slot_of(20, 0, "walk count with bit 3 clear");
+      end
+      settle_and_check("before the fabric clock stops");
+
+      // eight walks that move WALKS alone
+      // The counter load brings SLOT back to its value at the stop, so the
+      // core ends as it was then except for bit 3 of WALKS. A status word
+      // taken before the stop differs from the final state in that bit alone.
+      slot = model.slot_counter;
+      write_slot_load(slot - 10'd7);
+      ahb_idle(12);
+      stop_fabric_clock("walks alone");
+      for (int walk = 0; walk < 8; walk++) begin
+        slot_of(60, 20, $sformatf("walk %0d with the fabric clock stopped", walk));
+      end
+      if (model.slot_counter != slot) begin
+        fail("bench: counter not back at its value before the stop");
+      end
+      core_step(20);
+      restart_and_check("eight walks with the fabric clock stopped");
+      settle_and_check("after the first restart");
+      read_back(random_below(Entries), "after the first restart");
+
+      // traffic, stale tags, back-pressure and an overrun
+      stop_fabric_clock("traffic");
+      sink_ready_percent = 70;
+      for (int walk = 0; walk < 8; walk++) begin
+        post_random_estimates(80, 20);
+        for (int index = 0; index < 4; index++) begin
+          post_estimate(random_below(Entries), model.slot_counter + 10'(random_range(1, 3)), random_samples(0));
+        end
+        wait_source_empty(4000, "traffic with the fabric clock stopped");
+        if (walk == 4) begin
+          sink_hold = 1'b1;
+          closing_strobe("held walk with the fabric clock stopped");
+          core_step(300);
+          overrun_strobe("held walk with the fabric clock stopped");
+          sink_hold = 1'b0;
+          wait_walk(12000, "held walk with the fabric clock stopped");
+        end else begin
+          walk_slot($sformatf("walk %0d under traffic with the fabric clock stopped", walk), 12000);
+        end
+      end
+      sink_ready_percent = 100;
+      core_step(20);
+      restart_and_check("traffic with the fabric clock stopped");
+
+      // normal service after the restart
+      clear_overrun();
+      settle_and_check("OVERRUN cleared after the restart");
+      slot_of(100, 20, "after the second restart");
+      read_back(random_below(Entries), "after the second restart");
+      settle_and_check("fabric clock stop end");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test selection
     // ------------------------------------------------------------------------
 
     task run();
       case (test_name)
-        "workload":     test_workload();
-        "backpressure": test_backpressure();
-        "holdoff":      test_holdoff();
-        "stale":        test_stale();
-        "readback":     test_readback();
-        "control":      test_control();
-        "core_reset":   test_core_reset();
-        "fabric_reset": test_fabric_reset();
-        "both_resets":  test_both_resets();
-        "limits":       test_limits();
-        "mixed":        test_mixed();
-        default:        fail($sformatf("unknown test %s", test_name));
+        "workload":          test_workload();
+        "backpressure":      test_backpressure();
+        "holdoff":           test_holdoff();
+        "stale":             test_stale();
+        "readback":          test_readback();
+        "control":           test_control();
+        "core_reset":        test_core_reset();
+        "fabric_reset":      test_fabric_reset();
+        "both_resets":       test_both_resets();
+        "limits":            test_limits();
+        "mixed":             test_mixed();
+        "fabric_clock_stop": test_fabric_clock_stop();
+        default:             fail($sformatf("unknown test %s", test_name));
       endcase
       core_step(20);
       if (expected_beats.size() != 0) begin
@@ -2873,12 +3149,12 @@ module srstrack_tb;
     end
   end
 
-  // asynchronous, at a phase off both periods
+  // asynchronous, at a phase off both periods, held low on request
   initial begin
     bus.ahb_hclk = 1'b0;
     #0.37;
     forever begin
-      bus.ahb_hclk = 1'b1;
+      bus.ahb_hclk = !bus.ahb_hclk_hold;
       #1.0;
       bus.ahb_hclk = 1'b0;
       #1.0;
@@ -2892,9 +3168,10 @@ module srstrack_tb;
   srstrack_bench bench;
 
   initial begin
-    bus.slot_strobe = 1'b0;
-    bus.core_rst_n  = 1'b0;
-    bus.ahb_hresetn = 1'b0;
+    bus.slot_strobe   = 1'b0;
+    bus.core_rst_n    = 1'b0;
+    bus.ahb_hresetn   = 1'b0;
+    bus.ahb_hclk_hold = 1'b0;
     bench = new(bus);
     fork
       bench.run_watchdog();
