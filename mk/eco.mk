@@ -2,7 +2,7 @@
 # eco.mk  Vt-swap ECO on the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: eco eco-vt-mix eco-gated-share eco-signoff
+.PHONY: eco eco-vt-mix eco-gated-share eco-clock-tree eco-signoff
 
 ECO_OUT   := $(OUT)/eco
 ECO_VIEWS := $(FINAL)/$(LEVEL).odb $(FINAL)/$(LEVEL).ss.spef $(FINAL)/$(LEVEL).ff.spef
@@ -45,6 +45,19 @@ eco-signoff: eco
 # at least 90% of flip-flops behind a clock gate, on the database handed off
 eco-gated-share: $(ECO_OUT)/$(LEVEL).def
 	CHECK_DB=$(ECO_OUT)/$(LEVEL).odb $(PNR_RUN) scripts/gated_share.tcl
+
+# Insertion and skew on the database handed off, with its extracted wires,
+# at SS and at FF, each corner in a session of its own
+eco-clock-tree: $(ECO_OUT)/$(LEVEL).def
+	@status=0; \
+	for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(FLOW_ENV) CHECK_CORNER=$$corner CHECK_DB=$(ECO_OUT)/$(LEVEL).odb \
+	    CHECK_SPEF=$(ECO_OUT)/$(LEVEL).$$lower.spef CHECK_REPORT=$(ECO_OUT)/clock_$$lower.rpt \
+	    $(PNR_RUN) scripts/routed_clock_tree.tcl > $(ECO_OUT)/clock_$$lower.log 2>&1 || status=1; \
+	  grep -E '^(core_clk|ahb_hclk|clock tree)' $(ECO_OUT)/clock_$$lower.log || tail -n 25 $(ECO_OUT)/clock_$$lower.log; \
+	done; \
+	exit $$status
 
 # The ECO writes its database, netlist and parasitics with the DEF.
 $(ECO_OUT)/$(LEVEL).odb $(ECO_OUT)/$(LEVEL).v $(ECO_OUT)/$(LEVEL).ss.spef $(ECO_OUT)/$(LEVEL).ff.spef: $(ECO_OUT)/$(LEVEL).def ;
