@@ -69,67 +69,268 @@ so the chip must share out its limit between the levels.
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en``
 high during shift. No chain crosses a clock domain.
 
-6. Views
-========
+6. Hand-off set
+===============
 
-The views of the block are written from the layout after the Vt-swap ECO
-(``build/srstrack/eco``) by ``make views`` into ``build/srstrack/views``, as
-the table below lists. The GDS of that layout is
-``build/srstrack/eco/srstrack.gds``. The corners are those
-of the kit's libraries, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF
-at 0.77 V and 0 C.
+6.1 Files
+---------
+
+``make handoff`` collects the hand-off set in ``build/srstrack/handoff``. Every
+file comes from the layout after the Vt-swap ECO (``build/srstrack/eco``),
+directly or through ``make views``, and the set is generated, never
+committed. The target stops when a file of the set is missing or empty, and
+it refuses views written from another database. The set holds the files in
+the table below, with ``MANIFEST.txt``, which lists them with the same
+columns, and ``SHA256SUMS``, which holds the checksums of all of them by
+relative name (``sha256sum -c SHA256SUMS`` in the folder). The corners are
+those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
+and FF at 0.77 V and 0 C.
 
 .. table::
 
-   ===================== ========= ======= ==================================================
-   File                  Format    Corner  Use
-   ===================== ========= ======= ==================================================
-   srstrack.lef          LEF       .       abstract for the chip's placement and routing,
-                                           241.488 um by 162.54 um, with the signal pins on
-                                           M4 and M5 at the edges, VDD and VSS on M9 straps,
-                                           and M1 to M9 blocked over the whole block
-   srstrack.ss.lib       Liberty   SS      timing model for setup at the chip level
-   srstrack.tt.lib       Liberty   TT      timing model for typical estimates
-   srstrack.ff.lib       Liberty   FF      timing model for hold at the chip level
-   srstrack.v            Verilog   .       final netlist without fill, tap cells or supply
-                                           pins, for flat timing and equivalence checks
-   srstrack.ss.spef      SPEF      SS      parasitics of the final netlist
-   srstrack.ff.spef      SPEF      FF      parasitics of the final netlist
-   srstrack.func.sdc     SDC       .       functional constraints of the block, in ps and fF
-   srstrack.shift.sdc    SDC       .       scan shift constraints of the block
-   ===================== ========= ======= ==================================================
+   ==================== =========================== ======= ====== ==============================================
+   File                 Kind                        Corner  Mode   Source
+   ==================== =========================== ======= ====== ==============================================
+   srstrack.odb         router database             .       .      ``eco/srstrack.odb``
+   srstrack.def         DEF of the routed layout    .       .      ``eco/srstrack.def``
+   srstrack.gds         GDS                         .       .      ``eco/srstrack.gds``
+   srstrack.v           Verilog, no supply pins     .       .      ``eco/srstrack.v``
+   srstrack.pg.v        Verilog, VDD and VSS pins   .       .      written by the router from the database
+   srstrack.lef         LEF abstract                .       .      written by the router from the database
+   srstrack.ss.lib      Liberty timing model        SS      func   the router, from the database and SS SPEF
+   srstrack.tt.lib      Liberty timing model        TT      func   the router, from the database and SS SPEF
+   srstrack.ff.lib      Liberty timing model        FF      func   the router, from the database and FF SPEF
+   srstrack.ss.spef     SPEF                        SS, TT  .      ``eco/srstrack.ss.spef``
+   srstrack.ff.spef     SPEF                        FF      .      ``eco/srstrack.ff.spef``
+   srstrack.func.sdc    SDC, in ps and fF           all     func   ``constraints/srstrack.func.sdc``
+   srstrack.shift.sdc   SDC, in ps and fF           all     shift  ``constraints/srstrack.shift.sdc``
+   ==================== =========================== ======= ====== ==============================================
 
-Each timing model is written in a session that loads only its own corner,
-from the extracted layout. A session that loaded SS and FF together gave the
-FF model the SS minimum period and some SS setup times. The models include
-the block's clock tree as clock tree path arcs on core_clk and ahb_hclk, and
-the chip's tree must allow for that insertion delay. They are written
-without the block's ``set_driving_cell``, so the chip's own drivers set the
-input slews, and with ``scan_en`` free, so the scan ports carry arcs too.
-
-The models leave out the bounds that the block's SDC sets on paths between
-core_clk and ahb_hclk. The chip must therefore declare the two clocks
-asynchronous, or the reset paths into the other domain's synchronizers are
-timed as single-cycle paths. Inputs that no logic reads (``ingress_tdata``
-bits 255 to 212, ``ahb_hwdata`` bits 31 to 10 and ``ahb_htrans[0]``) and
-the constant ``egress_tdata`` bits 255 to 244 carry no arcs.
-
-The kit has one set of extraction rules, so both SPEF files hold the same
-wires and the TT model is written with them. The SDC files source the
+Both netlists hold the same cells, without fill and tap cells, and
+``srstrack.pg.v`` adds VDD and VSS to the ports and to every instance, the
+SRAMs included. In the GDS the cells' layouts replace their LEF views, and
+the SRAMs, which the kit ships as LEF only, keep their LEF pins and outline.
+The kit has one set of extraction rules, so the two SPEF files hold the same
+wires and ``srstrack.ss.spef`` also serves TT. The SDC files source the
 sign-off helper ``/opt/signoff/sdc.tcl``, which counts the port budgets from
 the mean clock arrival at the block's registers.
 
-Hold at FF is the block's thinnest margin, +10.3 ps in sign-off (run r08),
-on a scan input path in functional mode. Flat timing at the chip level can
-read hold a few picoseconds worse than the block alone, so hold into and
-inside the block must be checked at the chip level with the chip's own
-clock arrival at core_clk.
+Each timing model is written in a session that loads only its own corner. A
+session that loaded SS and FF together gave the FF model the SS minimum
+period and some SS setup times. The models are written from the functional
+SDC without its ``set_driving_cell`` lines, so the chip's own drivers set the
+input slews, and with ``scan_en`` free, so the scan ports carry arcs too.
+Inputs that no logic reads (``ingress_tdata`` bits 255 to 212, ``ahb_hwdata``
+bits 31 to 10 and ``ahb_htrans[0]``) and the constant ``egress_tdata`` bits
+255 to 244 carry no arcs.
 
-``make views-check`` reads the views back with OpenROAD and OpenSTA. It fails
-unless the pins and directions of the LEF and of each model match the
-netlist's ports, each model has the clock pins, setup and hold arcs on every
-stream input that is read and a clock-to-output arc on every stream output
-that is not constant, and the clock-to-output times and minimum periods fall
-from SS to TT to FF. ``make views VIEWS_SOURCE=DB`` writes the views of
-another database, such as the final one before the ECO, whose netlist and
-SPEF files must stand beside it under the same name.
+``make views-check`` reads the abstract back in OpenROAD and the models in
+OpenSTA, not in the tool that wrote them. It fails unless the pins and
+directions of the LEF and of each model match the netlist's ports, each model
+has the clock pins, setup and hold arcs on every stream input that is read
+and a clock-to-output arc on every stream output that is not constant, and
+the clock-to-output times and minimum periods fall from SS to TT to FF.
+
+6.2 Outline and pins
+--------------------
+
+The abstract is a macro of class BLOCK, 241.488 um wide and 162.54 um high,
+with its origin at the lower left corner, as the DEF gives it (``DIEAREA
+( 0 0 ) ( 241488 162540 )`` at 1000 units per micron). The twelve SRAMs line
+the north edge, which has no pins. M1 to M9 are blocked over the whole
+outline, so the chip reaches the block only at its edge pins and its M9
+supply straps. Every signal pin is a shape of 0.024 um by 0.084 um at the
+edge, placed as the following table gives.
+
+.. table::
+
+   ============================================================ ====== ===== ==================
+   Ports                                                        Edge   Layer Span (um)
+   ============================================================ ====== ===== ==================
+   ingress_tvalid, ingress_tready, ingress_tdata[211:0]         west   M4    y 37.4 to 62.8
+   ingress_tdata[255:212], not read                             west   M4    y 2.2 to 74.8
+   egress_tvalid, egress_tready, egress_tlast, egress_tdata     east   M4    y 30.3 to 70.2
+   scan_en                                                      south  M5    x 118.0
+   core_clk                                                     south  M5    x 120.7
+   AHB-Lite port with ahb_hclk and ahb_hresetn                  south  M5    x 84.3 to 148.3
+   slot_strobe                                                  south  M5    x 142.8
+   core_rst_n                                                   south  M5    x 195.5
+   scan_in, scan_out                                            south  M5    x 17.6 to 224.6
+   ahb_hwdata[31:10] and ahb_htrans[0], not read                south  M5    x 0.8 to 240.7
+   ============================================================ ====== ===== ==================
+
+6.3 Supply
+----------
+
+VDD and VSS are pins of the abstract on M9 alone. Each net is a set of straps
+1.6 um wide that run from y = 2.1 um to y = 160.4 um, and the two nets
+alternate every 2.7 um, as listed below.
+
+.. table::
+
+   ===== ======= ======================= ===========
+   Net   Straps  First strap center (um) Pitch (um)
+   ===== ======= ======================= ===========
+   VDD   43      x 7.56                  5.4
+   VSS   44      x 4.86                  5.4
+   ===== ======= ======================= ===========
+
+The block is fed at the points of a 50 um bump array, each on the M9 strap of
+its net nearest to the bump (``signoff/srstrack.power.toml``, plan, section
+7.5). VDD bumps stand at x = 25 + 50i um and VSS bumps 25 um east of them,
+both at y = 25, 75 and 125 um, which gives the feed points below. VSS has 12
+points against 15 for VDD, so each of them carries more current.
+
+.. table::
+
+   ===== ====================================== ================
+   Net   x (um)                                 y (um)
+   ===== ====================================== ================
+   VDD   23.76, 72.36, 126.36, 174.96, 223.56   25, 75, 125
+   VSS   48.06, 102.06, 150.66, 199.26          25, 75, 125
+   ===== ====================================== ================
+
+The block's share of the chip's static drop limit is [VDD share] at VDD and
+[VSS share] at VSS.
+
+6.4 Clocks and resets
+---------------------
+
+The needs of section 2 hold for the set. The models carry the block's clock
+trees as clock tree path arcs, and their setup, hold and clock-to-output arcs
+count from the clock at the block's pins, with the insertion included. The
+block's port budgets count instead from the arrival at a register near the
+mean of each tree, which the SDC helper picks as its reference. The table
+below gives, for each clock, the minimum period of the SS model, the early
+and late insertion that the models hold for a rising edge at zero slew, and
+the early and late arrival at the reference register in the block, all in ps.
+
+.. table::
+
+   ========= ======= =========== =============== =============== =============== ===============
+   Clock     Period  Min. period Insertion, SS   Insertion, FF   Reference, SS   Reference, FF
+   ========= ======= =========== =============== =============== =============== ===============
+   core_clk  709     695.9       197.4 to 253.6  123.8 to 160.0  208.7 to 244.9  126.5 to 148.8
+   ahb_hclk  2000    786.2       104.7 to 120.4  63.3 to 74.5    102.9 to 123.8  63.6 to 75.4
+   ========= ======= =========== =============== =============== =============== ===============
+
+A neighbour of the block meets its budget of the specification when it is
+timed against the clock at the reference register, which is the arrival at
+the block's clock pin plus the reference figure of the table.
+
+The models leave out the ``set_max_delay`` bounds that the block's SDC puts
+on paths between core_clk and ahb_hclk. The chip must therefore declare the
+two clocks asynchronous, and the block's own sign-off covers the crossings
+inside it. The bounds must not be set on the model instead. Each setup arc of
+the model holds the insertion of its capturing clock, which
+``-ignore_clock_latency`` cannot take out, so ahb_hresetn read about 200 ps
+more setup slack at SS in the model than in the block with the bounds set.
+
+6.5 Scan
+--------
+
+Sixteen chains, stitched by location in the layout, run from ``scan_in[i]``
+to ``scan_out[i]``. Their lengths, as read from the DEF of the set, are given
+in the following table (12,599 scan flip-flops in all).
+
+.. table::
+
+   ========== ========== =================
+   Chains     Clock      Flip-flops each
+   ========== ========== =================
+   0 to 14    core_clk   810 or 809
+   15         ahb_hclk   457
+   ========== ========== =================
+
+In shift mode (``srstrack.shift.sdc``) both clocks run at 200 MHz, scan_en is
+high, every scan flip-flop takes its scan input and every clock gate is held
+open. In functional mode scan_en must be held low. The models keep the
+scan_en arcs for shift mode, so in functional mode the chip must leave them
+untimed, for example with a false path from the net that drives the block's
+scan_en.
+
+7. Port timing of the models
+============================
+
+``make handoff-timing`` compares the worst slack at each port of the flat
+block with that of its Liberty model, and writes the table to
+``build/srstrack/handoff/port_timing.rpt``. The block is timed in the router
+on ``srstrack.odb`` with its SPEF, and the model in OpenSTA as the only
+instance of a wrapper with the block's ports. Setup is compared at SS and
+hold at FF, each corner in a session of its own, at every input and output
+that has a budget. Both sides read the SDC that the models were written
+from, the functional one without ``set_driving_cell``, with scan_en held low
+by its case analysis. The comparison follows sections 6.4 and 6.5 in three
+ways:
+
+1. Both sides declare core_clk and ahb_hclk asynchronous, so each port is
+   timed against its own clock.
+2. The model's arcs count from its clock pins and the block's budgets from
+   the reference register, so every port delay in the wrapper is moved by
+   the reference arrival that the block session measures, late for ``-max``
+   and early for ``-min``.
+3. The model's scan_en arcs are cut with a false path. With scan_en held low
+   OpenSTA still gives that port a slack (-284 ps at SS) that no path report
+   shows.
+
+A port group fails when the slack of one of its ports differs between block
+and model by more than 2% of the period of its clock, as the sign-off's
+record check allows for its figures: 14.2 ps for core_clk and 40 ps for
+ahb_hclk. The check also fails when a port is timed on one side only or a
+line of a session can't be read. Inputs that no logic reads, the constant
+egress bits and scan_en are untimed on both sides. A copy of the SS model
+whose setup arc at ingress_tvalid was moved by 50 ps failed at that port with
+a difference of 50.0 ps.
+
+The set of this folder gave the worst slacks below, in ps, with the largest
+difference between block and model over both corners.
+
+.. table::
+
+   ================ ========= ============ ============ ============ ============ ====== =======
+   Port group       Clock     SS setup,    SS setup,    FF hold,     FF hold,     Diff.  Verdict
+                              block        model        block        model
+   ================ ========= ============ ============ ============ ============ ====== =======
+   ingress in       core_clk  33.0         33.0         10.5         10.5         -2.7   pass
+   ingress_tready   core_clk  33.1         33.2         77.3         77.2         +0.1   pass
+   egress_tready    core_clk  34.2         34.2         34.1         34.1         0.0    pass
+   egress out       core_clk  20.0         12.8         38.5         38.5         -12.6  pass
+   slot_strobe      core_clk  120.2        120.2        18.5         18.5         0.0    pass
+   core_rst_n       core_clk  32.1         32.0         38.3         38.3         -0.1   pass
+   ahb_hresetn      ahb_hclk  683.2        683.2        21.2         21.2         0.0    pass
+   AHB-Lite in      ahb_hclk  647.7        647.5        15.7         15.7         -0.1   pass
+   AHB-Lite out     ahb_hclk  322.1        318.1        57.3         55.5         -9.4   pass
+   scan_in[0:14]    core_clk  169.7        169.7        16.4         16.4         0.0    pass
+   scan_in[15]      ahb_hclk  978.4        978.4        20.9         20.9         0.0    pass
+   scan_out[0:14]   core_clk  151.5        144.0        31.8         27.8         -16.6  fail
+   scan_out[15]     ahb_hclk  963.7        960.5        45.9         44.0         -3.2   pass
+   ================ ========= ============ ============ ============ ============ ====== =======
+
+Every input agrees within 2.7 ps. At the outputs the model reads less slack
+than the block, because the block credits the clock path that a launching
+register shares with the reference register (clock reconvergence
+pessimism), and the model has no such path. That credit is 16.4 ps at
+scan_out[0] in hold at FF, which fails the 14.2 ps tolerance by 2.4 ps. With
+the credit taken out of the block's slacks, every output agrees within 1.1 ps.
+The model is the pessimistic side wherever the two differ by more than
+0.1 ps.
+
+8. Chip-level checks
+====================
+
+The models serve the chip's timing at its own level. The chip must also
+check the following, with the block's netlist and SPEF in place of the model
+where the check is flat.
+
+1. Hold at FF, flat, into and inside the block, with the chip's own clock
+   arrival at core_clk and ahb_hclk. On this kit flat timing within a larger
+   design read hold 4 to 6 ps worse than the block alone. The block's
+   thinnest port hold at FF is +10.5 ps, on the ingress inputs.
+2. Output loads. The outputs are timed with the loads of section 3 and a
+   150 ps transition limit. A heavier load must be timed again, from the
+   model or flat.
+3. Static drop. The drop of the chip's grid above the block and the block's
+   share of section 6.3 must stay within the chip's limit together, with the
+   feed points of that section.
+4. Constraints. core_clk and ahb_hclk are asynchronous, and scan_en is held
+   low and left untimed in functional mode (sections 6.4 and 6.5).

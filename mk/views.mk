@@ -11,7 +11,7 @@ VIEWS         := $(OUT)/views
 VIEWS_WORK    := $(OUT)/views_work
 VIEWS_CORNERS := ss tt ff
 
-VIEWS_FILES := $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v \
+VIEWS_FILES := $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).pg.v \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(LEVEL).$(corner).lib) \
                $(VIEWS)/$(LEVEL).ss.spef $(VIEWS)/$(LEVEL).ff.spef \
                $(VIEWS)/$(LEVEL).func.sdc $(VIEWS)/$(LEVEL).shift.sdc
@@ -46,6 +46,12 @@ $(VIEWS_WORK)/$(LEVEL).func.sdc: $(SDC_FUNC)
 $(VIEWS)/$(LEVEL).lef: $(VIEWS_WORK)/views.sha
 	@mkdir -p $(VIEWS)
 	$(call logged,$(VIEWS_ENV) VIEWS_LEF=$@.new $(PNR_RUN) flow/$(LEVEL)/views.tcl,$(VIEWS_WORK)/lef.log)
+	mv $@.new $@
+
+# The copied netlist has no supply pins, so this one is written afresh.
+$(VIEWS)/$(LEVEL).pg.v: $(VIEWS_WORK)/views.sha
+	@mkdir -p $(VIEWS)
+	$(call logged,$(VIEWS_ENV) VIEWS_PG_NETLIST=$@.new $(PNR_RUN) flow/$(LEVEL)/views.tcl,$(VIEWS_WORK)/pg.log)
 	mv $@.new $@
 
 # The kit has one set of extraction rules, so TT takes the SS wires.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Abstract or one corner's timing model
+# views.tcl  Abstract, supply-pin netlist or one corner's model
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] ../lib/stage.tcl]
@@ -18,6 +18,22 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 if {[info exists ::env(VIEWS_LEF)]} {
   read_db $source_db
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Netlist with supply pins
+# ----------------------------------------------------------------------------
+
+# Fill and tap cells stay out, as in the netlist without supply pins, so
+# the two differ only in VDD and VSS.
+if {[info exists ::env(VIEWS_PG_NETLIST)]} {
+  read_db $source_db
+  set fill_masters {}
+  foreach flavour $layout_flavours {
+    lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  write_verilog -include_pwr_gnd -remove_cells [concat $fill_masters $tap_master] $::env(VIEWS_PG_NETLIST)
   exit
 }
 
