@@ -72,7 +72,8 @@ synth: $(SYNTH_OUT)/$(LEVEL).v
 # ----------------------------------------------------------------------------
 
 FLOW_ENV := FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) FLOW_SDC=$(SDC_FUNC) \
-            FLOW_NETLIST=$(SYNTH_OUT)/$(LEVEL).v FLOW_HOOKS=$(PNR_HOOKS)
+            FLOW_NETLIST=$(SYNTH_OUT)/$(LEVEL).v FLOW_HOOKS=$(PNR_HOOKS) \
+            FLOW_UNITS=$(OUT)/unit_members.tsv
 
 $(OUT)/floorplan.sha: $(SYNTH_OUT)/$(LEVEL).v FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/floorplan.tcl,$(PNR_VERSION) threads $(THREADS))
@@ -83,7 +84,13 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.sha
 
 floorplan: $(OUT)/floorplan.odb
 
-$(OUT)/place.sha: $(OUT)/floorplan.odb FORCE
+# Each cell's unit, from the netlist's names and connections, for the
+# placement regions
+$(OUT)/unit_members.tsv: $(OUT)/floorplan.odb scripts/unit_placement.py
+	python3 scripts/unit_placement.py --setup $(SETUP) --def $(OUT)/floorplan.def --out $(OUT) --members $@.new
+	mv $@.new $@
+
+$(OUT)/place.sha: $(OUT)/floorplan.odb $(OUT)/unit_members.tsv FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/place.tcl $(wildcard $(PNR_HOOKS)/*.tcl),$(PNR_VERSION) threads $(THREADS))
 
 $(OUT)/placed.odb: $(OUT)/place.sha
@@ -139,7 +146,7 @@ model:
 # the test command of the README, which CI runs
 TEST_STEPS := unit bench mutants coverage xcheck bench-two-lanes place check-floorplan gated-share scan-check \
               early cts check-clock-tree route finish route-check vt-mix equivalence eco eco-vt-mix \
-              eco-gated-share idle-power views-check picture
+              eco-gated-share eco-clock-tree idle-power views-check handoff-timing picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -314,7 +321,7 @@ gated-share: $(OUT)/placed.odb
 # checks of the targets that sign-off does not measure, on the database
 # handed off where the target is measured after the ECO. Runs outside CI.
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
-              equivalence eco-vt-mix eco-gated-share idle-power views-check
+              equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing
 
 signoff:
 	rm -rf $(OUT)
@@ -343,3 +350,5 @@ VIEWS_SOURCE ?= $(HANDOFF)/$(LEVEL).odb
 include mk/idle.mk
 include mk/views.mk
 include mk/eco.mk
+include mk/handoff.mk
+include mk/units.mk

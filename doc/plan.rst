@@ -276,11 +276,104 @@ ten M4 tracks that the upper macro's lowest pin needs.
 7.3 Placement regions
 ---------------------
 
-The issue logic and scoreboard stand beside the ingress port at the west, the
-lanes in the middle band below the banks, the accumulator and coefficient units
-to their east, and the egress FIFO at the east edge. AHB-Lite and the crossings
-stand at the south. These follow from the ports and the data flow, and the
-placer is left to find them.
+The cells fill the band below the macro row, 72 um high. The ingress pins are
+on the west edge and the egress pins on the east edge. The ingress skid
+registers stand beside the ingress pins, the egress FIFO at the east edge,
+and the bank registers under their macros. The lanes, accumulator,
+coefficient unit, crossbar and issue logic are left to the placer between
+them.
+
+Global placement without guidance spread the egress FIFO from x = 29 to
+203 um, with its output register 213 um from the egress pins, and put the
+ingress registers and the issue logic about 150 um east of the ingress pins
+(run r09, first placement). The placement therefore starts with two regions,
+as the table below gives. A cell belongs to the unit of its name where
+synthesis kept the hierarchy, and otherwise to the unit of the registers
+that its logic feeds (``scripts/unit_placement.py``). Each region holds 60 to
+70% of its unit's cell area. The placer closes a region to all other cells,
+so the regions are removed after global placement, and repair, the clock tree
+and the later stages work on the whole band.
+
+.. table::
+
+   ============ ======================= ===================
+   Unit         x (um)                  y (um)
+   ============ ======================= ===================
+   ingress      2.16 to 8.64            2.16 to 74.25
+   egress       220.91 to 239.33        2.16 to 74.25
+   ============ ======================= ===================
+
+Three arrangements were placed and then routed globally with ideal clocks, to
+judge them before the clock tree (run r09). The table below gives the worst
+setup slack after placement and after global routing, and the worst slack of
+the main path groups at placement.
+
+.. table::
+
+   ==================================== =========== =========== =========== ===========
+   Figure                               No regions  Egress      Ingress and Every unit
+                                                                egress      in order
+   ==================================== =========== =========== =========== ===========
+   worst slack, placement               +13.0 ps    +12.2 ps    +11.9 ps    +18.1 ps
+   worst slack, global routing          -15.3 ps    -2.2 ps     -1.1 ps     -185.5 ps
+   ingress inputs                       +59.4 ps    +58.0 ps    +125.7 ps   +145.7 ps
+   egress outputs                       +33.5 ps    +64.6 ps    +55.5 ps    +39.2 ps
+   into the coefficient unit            +13.0 ps    +12.2 ps    +11.9 ps    +20.8 ps
+   lanes to the accumulator             +24.4 ps    +26.0 ps    +43.1 ps    +27.9 ps
+   from the sequencer                   +98.3 ps    +50.6 ps    +98.8 ps    +73.6 ps
+   from the scoreboard                  +42.2 ps    +45.1 ps    +61.4 ps    +71.1 ps
+   core_rst_n to ingress_tready         +55.9 ps    +55.4 ps    +55.7 ps    +43.4 ps
+   ==================================== =========== =========== =========== ===========
+
+The last arrangement held the lanes, then the accumulator and coefficient
+unit, in regions of the lower band, west to east, between the ingress and
+egress regions. It placed best but routed worst, because the crossbar, the
+estimate buffer and the bank registers were all pushed into the upper band,
+and global routing then asked for up to 139% of the tracks at the middle of
+the macro row. A region that held the ingress, scoreboard and sequencer
+together in the west of the upper band cost 85 ps at placement on core_rst_n
+to ingress_tready, because core_rst_n gates both stream handshakes and its
+pin lies on the south edge. The layout uses the ingress and egress regions.
+With them the placer puts the issue logic and the coefficient unit next to
+the ingress registers, the accumulator beside the coefficient unit, and the
+lanes across the middle of the band.
+
+The table below gives each unit's placed cells in run r09, from ``make
+unit-placement`` on the placed DEF. The box holds the central 90% of a unit's
+cells in each direction, so that a few repair buffers far away do not widen
+it. "other" counts the buffers that the layout added, which belong to no
+unit. The figure shows the same placement, cells coloured by unit under the
+outlined macros (``make unit-figures``).
+
+.. table::
+
+   =============== ====== ============= ================== ==================
+   Unit            Cells  Centroid (um) Central 90% x (um) Central 90% y (um)
+   =============== ====== ============= ================== ==================
+   ingress         906    40, 49        7 to 178           26 to 71
+   scoreboard      400    79, 58        50 to 181          47 to 65
+   sequencer       501    72, 57        51 to 193          49 to 66
+   bank 0          984    84, 67        44 to 147          58 to 74
+   bank 1          985    104, 66       69 to 146          55 to 74
+   bank 2          1,003  141, 66       100 to 172         55 to 74
+   bank 3          1,095  165, 65       102 to 197         46 to 74
+   crossbar        4,541  150, 47       78 to 202          13 to 68
+   lane 0          5,795  62, 21        48 to 74           4 to 40
+   lane 1          5,895  145, 30       125 to 161         13 to 45
+   lane 2          5,914  109, 12       81 to 133          3 to 22
+   lane 3          5,830  177, 17       160 to 194         4 to 34
+   accumulator     3,730  92, 34        75 to 114          22 to 47
+   coefficient     13,194 36, 37        14 to 69           5 to 69
+   estimate_buffer 2,898  158, 52       101 to 193         36 to 67
+   egress          3,614  217, 39       202 to 230         5 to 70
+   ahb_regs        939    95, 50        69 to 120          44 to 57
+   cdc             429    64, 54        56 to 76           49 to 60
+   other           7,242  112, 35       15 to 229          6 to 67
+   =============== ====== ============= ================== ==================
+
+.. image:: figures/units_large.png
+   :alt: placed cells coloured by unit below the macro row
+
 
 7.4 Pins
 --------

@@ -11,6 +11,45 @@ set block [block]
 run_hook place
 
 # ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+# Each cell's unit comes from its name or its loads (unit_placement.py).
+# Units that share a box share one region.
+set unit_of {}
+set members_file [open $::env(FLOW_UNITS)]
+while {[gets $members_file line] >= 0} {
+  lassign [split $line \t] name unit
+  dict set unit_of $name $unit
+}
+close $members_file
+
+set dbu [$block getDbUnitsPerMicron]
+set groups {}
+set group_of {}
+foreach {unit box} $unit_regions {
+  if {![dict exists $groups $box]} {
+    set region [odb::dbRegion_create $block "region_$unit"]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box { expr {round($value * $dbu)} }] lx ly ux uy
+    odb::dbBox_create $region $lx $ly $ux $uy
+    dict set groups $box [odb::dbGroup_create $region "region_$unit"]
+  }
+  dict set group_of $unit [dict get $groups $box]
+}
+
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $unit_of $name]} continue
+  set unit [dict get $unit_of $name]
+  if {![dict exists $group_of $unit]} continue
+  [dict get $group_of $unit] addInst $inst
+  incr members
+}
+puts "unit regions: $members cells"
+
+# ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
 
@@ -63,6 +102,12 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# The regions guide global placement only. The placer closes a region to
+# every other cell, so they go before repair and the clock tree add
+# buffers that belong to no unit.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # scan_en gets its buffer tree here, with the other high-fanout nets
 estimate_parasitics -placement

@@ -152,6 +152,15 @@ set sync_first_stage  *first_stage*
 
 set place_density 0.70
 
+# Global placement alone left the egress FIFO spread under the macro row
+# and the ingress skid registers 150 um from their pins. Regions at the west
+# and east edges hold each of those units' cells, named or given by their
+# loads, at 60 to 70% of their area while the cells are placed globally.
+set unit_regions {
+  ingress     {2.16 2.16 8.64 74.25}
+  egress      {220.914 2.16 239.328 74.25}
+}
+
 # SLVT may reach 28% of the cells. Placement leaves it a point below, for
 # the clock tree and later repair, and takes back only cells with slack.
 set slvt_limit    0.28
