@@ -14,16 +14,16 @@ finish=$2
 pending=$3
 status=0
 
+# Sets value to the figure, or fails the check when the report lacks it.
+# It runs in this shell, never in a command substitution, so that the
+# failure reaches status.
 figure() {
-  local value
   value=$(awk -v key="$2" '$1 == key { print $2 }' "$1")
   if [ -z "$value" ]; then
     echo "FAIL: no figure $2 in $1"
     status=1
-    echo 0
-    return
+    return 1
   fi
-  echo "$value"
 }
 
 listed() {
@@ -39,7 +39,8 @@ done
 
 # router markers
 for key in router_markers_signal router_markers_supply; do
-  count=$(figure "$route" "$key")
+  figure "$route" "$key" || continue
+  count=$value
   if [ "$count" != 0 ]; then
     if listed routing; then
       echo "open: $key $count (listed in $pending)"
@@ -52,7 +53,8 @@ done
 
 # slack of the final layout
 for key in setup_wns_ss_ps setup_wns_ff_ps hold_wns_ss_ps hold_wns_ff_ps; do
-  slack=$(figure "$finish" "$key")
+  figure "$finish" "$key" || continue
+  slack=$value
   if awk -v s="$slack" 'BEGIN { exit !(s < 0) }'; then
     if listed slack; then
       echo "open: $key $slack ps (listed in $pending)"
