@@ -12,6 +12,7 @@ module xcheck_tb;
   localparam int  AHB_RESET_CYCLES  = 4;
   localparam int  SWEEP_CYCLES      = 256;
   localparam int  WALK_CYCLES       = 300;
+  localparam int  FULL_WALK_CYCLES  = 2200;
 
   localparam logic [11:0] CTRL_ADDRESS   = 12'h000;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
@@ -194,15 +195,30 @@ module xcheck_tb;
       end
     join
 
-    // a strobe during the clearing sweep sets OVERRUN and starts no walk
+    // Control registers are read before any write, so that one left
+    // without reset shows on the read data.
     repeat (20) @(posedge core_clk);
-    strobe();
-    ahb_read(STATUS_ADDRESS);
-    ahb_write(CTRL_ADDRESS, 32'h0000_0021);
     ahb_read(CTRL_ADDRESS);
 
-    // this strobe closes a slot and starts a walk
+    // a strobe during the clearing sweep sets OVERRUN and starts no walk
+    strobe();
+    ahb_read(STATUS_ADDRESS);
+
+    // The first walk runs on the control values of the reset.
     repeat (SWEEP_CYCLES) @(posedge core_clk);
+    strobe();
+    beats = 0;
+    repeat (FULL_WALK_CYCLES) begin
+      @(posedge core_clk);
+      if (egress_tvalid === 1'b1 && egress_tready) beats++;
+    end
+    ahb_read(STATUS_ADDRESS);
+    ahb_read(COUNTS_ADDRESS);
+    if (beats == 0) $error("the first walk sent no beat");
+
+    // the second walk runs on written control values
+    ahb_write(CTRL_ADDRESS, 32'h0000_0021);
+    ahb_read(CTRL_ADDRESS);
     strobe();
     beats = 0;
     repeat (WALK_CYCLES) begin
