@@ -323,12 +323,17 @@ gated-share: $(OUT)/placed.odb
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
               equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing
 
+# SIGNOFF_FLAGS=--release runs both configurations against the release
+# bars, the release-only faults included.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(OUT)
-	$(MAKE) gds eco
+	$(MAKE) gds eco handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	signoff run signoff/$(LEVEL)_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_eco -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL)_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_eco -j $(THREADS) \
+	  $(SIGNOFF_FLAGS) || status=1; \
 	scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
 	exit $$status
 

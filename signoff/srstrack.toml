@@ -188,3 +188,102 @@ reason = "read-back words held in the core until acknowledged, taken on the sync
 [power]
 from_ns = "load_start_ns"
 to_ns   = "load_end_ns"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+
+# Each check reads the copy's build as it stands. The stage that it reads is
+# named to make with -o, because the copy's stamps may hash another build
+# folder or thread count, and a rebuild would undo the fault.
+
+[[fault]]
+name    = "walk_without_reset"
+patch   = "tests/faults/walk_without_reset.patch"
+command = "make xcheck THREADS=4"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "truncated_advance"
+patch   = "tests/faults/truncated_advance.patch"
+command = "make unit THREADS=4"
+says    = "lane: UNIT FAIL"
+
+[[fault]]
+name    = "fixed_sum_cycles"
+patch   = "tests/faults/fixed_sum_cycles.patch"
+command = "make bench-two-lanes THREADS=4"
+says    = "test=workload: BENCH FAIL"
+
+[[fault]]
+name    = "turned_macro"
+build   = "python3 tests/faults/turn_macro.py build/srstrack/placed.def"
+command = "make check-floorplan -o build/srstrack/placed.odb THREADS=4"
+says    = "only R0 and MY keep its pins upright on M4"
+needs   = ["build/srstrack/placed.def", "build/srstrack/synth/srstrack.v"]
+
+[[fault]]
+name    = "swapped_edge_pins"
+build   = "python3 tests/faults/swap_edge_pins.py build/srstrack/placed.def"
+command = "make check-floorplan -o build/srstrack/placed.odb THREADS=4"
+says    = "is on the east edge, not the west edge"
+needs   = ["build/srstrack/placed.def", "build/srstrack/synth/srstrack.v"]
+
+[[fault]]
+name    = "ungated_flops"
+build   = "make -f tests/faults/plant.mk plant-ungate_flops PLANT_DB=build/srstrack/placed.odb THREADS=4"
+command = "make gated-share -o build/srstrack/placed.odb THREADS=4"
+says    = "FAIL: gated share below the limit"
+needs   = ["build/srstrack/placed.odb"]
+
+[[fault]]
+name    = "skipped_scan_flop"
+build   = "python3 tests/faults/skip_scan_flop.py build/srstrack/placed.v"
+command = "make scan-check -o place THREADS=4"
+says    = "15 passed, 1 failed"
+needs   = ["build/srstrack/placed.def", "build/srstrack/placed.v"]
+
+[[fault]]
+name    = "slow_clock_root"
+build   = "make -f tests/faults/plant.mk plant-slow_clock_root PLANT_DB=build/srstrack/cts.odb THREADS=4"
+command = "make check-clock-tree -o build/srstrack/cts.odb THREADS=4"
+says    = "faults against 380.0 ps insertion"
+needs   = ["build/srstrack/cts.odb"]
+
+[[fault]]
+name    = "router_markers"
+build   = "python3 tests/faults/set_figure.py build/srstrack/route.rpt router_markers_signal 3"
+command = "make route-check -o build/srstrack/final/srstrack.def THREADS=4"
+says    = "FAIL: router_markers_signal 3"
+
+[[fault]]
+name    = "hold_violation"
+build   = "python3 tests/faults/set_figure.py build/srstrack/finish.rpt hold_wns_ff_ps -2.6"
+command = "make route-check -o build/srstrack/final/srstrack.def THREADS=4"
+says    = "FAIL: hold_wns_ff_ps -2.6 ps"
+
+[[fault]]
+name    = "slvt_overuse"
+build   = "make -f tests/faults/plant.mk plant-swap_vt PLANT_DB=build/srstrack/final/srstrack.odb PLANT_FROM=R PLANT_TO=SL PLANT_SHARE=0.10 THREADS=4"
+command = "make vt-mix -o build/srstrack/final/srstrack.def THREADS=4"
+says    = "FAIL: Vt mix"
+needs   = ["build/srstrack/final/srstrack.odb"]
+
+[[fault]]
+name    = "swapped_output_gate"
+build   = "python3 tests/faults/swap_gate.py build/srstrack/final/srstrack.v"
+command = "make equivalence -o build/srstrack/final/srstrack.def THREADS=4"
+says    = "final: exit 1"
+needs   = ["build/srstrack/final/srstrack.v", "build/srstrack/synth/srstrack.v"]
+
+[[fault]]
+name    = "control_without_reset"
+patch   = "tests/faults/control_without_reset.patch"
+command = "make xcheck THREADS=4"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "missing_hold_figure"
+build   = "sed -i '/^hold_wns_ff_ps/d' build/srstrack/finish.rpt"
+command = "make route-check -o build/srstrack/final/srstrack.def THREADS=4"
+says    = "FAIL: no figure hold_wns_ff_ps"

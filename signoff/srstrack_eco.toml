@@ -216,3 +216,57 @@ reason = "read-back words held in the core until acknowledged, taken on the sync
 [power]
 from_ns = "load_start_ns"
 to_ns   = "load_end_ns"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+
+# Each check reads the copy's build as it stands, with the ECO or the views'
+# stamp named to make with -o so that neither is redone. Views that are not
+# built yet are written once, because make signoff runs this file before it
+# makes the views. Their work folder is made first, since the stamp's rule,
+# which -o skips, would make it. Idle power runs its workload and power
+# windows again on the damaged netlist, which takes some minutes.
+
+[[fault]]
+name    = "rvt_shortfall"
+build   = "make -f tests/faults/plant.mk plant-swap_vt PLANT_DB=build/srstrack/eco/srstrack.odb PLANT_FROM=R PLANT_TO=L PLANT_SHARE=0.35 THREADS=4"
+command = "make eco-vt-mix -o build/srstrack/eco/srstrack.def THREADS=4"
+says    = "FAIL: Vt mix"
+needs   = ["build/srstrack/eco/srstrack.odb"]
+
+[[fault]]
+name    = "ungated_flops"
+build   = "make -f tests/faults/plant.mk plant-ungate_flops PLANT_DB=build/srstrack/eco/srstrack.odb THREADS=4"
+command = "make eco-gated-share -o build/srstrack/eco/srstrack.def THREADS=4"
+says    = "FAIL: gated share below the limit"
+needs   = ["build/srstrack/eco/srstrack.odb"]
+
+[[fault]]
+name    = "gates_held_open"
+build   = "python3 tests/faults/tie_gates.py build/srstrack/eco/srstrack.v"
+command = "make idle-power -o build/srstrack/eco/srstrack.def THREADS=4"
+says    = "FAIL: idle power is"
+needs   = ["build/srstrack/eco/srstrack.v", "build/srstrack/eco/srstrack.ss.spef", "build/idle/*"]
+
+[[fault]]
+name    = "dropped_abstract_pin"
+build   = "mkdir -p build/srstrack/views_work && make views -o build/srstrack/views_work/views.sha THREADS=4 && python3 tests/faults/drop_lef_pin.py build/srstrack/views/srstrack.lef 'ingress_tdata[0]'"
+command = "mkdir -p build/srstrack/views_work && make views-check -o build/srstrack/views_work/views.sha THREADS=4"
+says    = "srstrack.lef lacks 1 ports of the netlist"
+needs   = ["build/srstrack/views/*", "build/srstrack/eco/srstrack.odb", "build/srstrack/eco/srstrack.v",
+           "build/srstrack/eco/srstrack.ss.spef", "build/srstrack/eco/srstrack.ff.spef"]
+
+[[fault]]
+name    = "slow_clock_root"
+build   = "make -f tests/faults/plant.mk plant-slow_clock_root PLANT_DB=build/srstrack/eco/srstrack.odb THREADS=4"
+command = "make eco-clock-tree -o build/srstrack/eco/srstrack.def THREADS=4"
+says    = "faults against 380.0 ps insertion"
+needs   = ["build/srstrack/eco/srstrack.odb", "build/srstrack/eco/srstrack.ss.spef", "build/srstrack/eco/srstrack.ff.spef"]
+
+[[fault]]
+name    = "shifted_model_arc"
+build   = "python3 tests/faults/shift_lib_arc.py build/srstrack/handoff/srstrack.ss.lib ingress_tvalid setup_rising 50"
+command = "make handoff-timing -o build/srstrack/handoff/SHA256SUMS -o build/srstrack/views_work/srstrack.func.sdc THREADS=4"
+says    = "ingress_tvalid differs by -50.0 ps"
+needs   = ["build/srstrack/handoff/*", "build/srstrack/views_work/srstrack.func.sdc"]
