@@ -154,6 +154,11 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
      - medium
      - The die of 241.49 by 162.54 um is fixed in the level's settings (section 7.1), and the floorplan stops when a netlist fills the core more than half a point away from 62%
      - run r09 (floorplan report: 61.8% in the fixed core)
+   * - 26
+     - Chips gate a fabric clock at idle, and the interface document did not say whether ahb_hclk may stop while core_clk runs, or what STATUS and COUNTS show after it restarts
+     - medium
+     - The interface document (sections 1 and 5) allows the stop and makes both registers current from the 16th ahb_hclk cycle after the restart
+     - test=fabric_clock_stop (ahb_hclk stopped across eight walks, then STATUS and COUNTS read), which also catches the former mutant survivor with cdc.status_sent bit 32 held high
 
 2. Checked and found to close
 =============================

@@ -58,10 +58,27 @@ block's Liberty model.
 4. Power
 ========
 
-VDD and VSS are fed on M9 at the points of a 50 um bump array. The block's own
-static IR drop is held to 2.5% of the supply with the macro estimates of the
-specification, section 7.5. The chip's grid above the block adds its own drop,
-so the chip must share out its limit between the levels.
+VDD and VSS are fed on M9 at the points of a 50 um bump array (section 6.3).
+The limit of static IR drop is 2.5% of the supply for each rail, from the bump
+to the farthest cell, and the chip's grid above the block adds its own drop to
+the block's. The table below gives the block's drop in run r09, measured by
+sign-off on the layout after the Vt-swap ECO with ideal supplies at the feed
+points, over the full-load window of the workload at TT, with the macro
+estimates of the specification, section 7.5. The rest of the limit is the
+share left for the chip's grid and bumps.
+
+.. table::
+
+   ===== ============== ================ ===================== =====================
+   Rail  Limit          Block's drop     Worst point           Left for the chip
+   ===== ============== ================ ===================== =====================
+   VDD   2.5% (17.5 mV) 1.47% (10.3 mV)  bank 1 state SRAM    1.03% (7.2 mV)
+   VSS   2.5% (17.5 mV) 1.54% (10.8 mV)  bank 1 state SRAM    0.96% (6.7 mV)
+   ===== ============== ================ ===================== =====================
+
+The drop rests on estimated SRAM power (about 5.8 mW for each 256x128 macro
+in sign-off, against the specification's 2.0 mW), so it is pessimistic at the
+macros, where the worst point lies.
 
 5. Scan
 =======
@@ -190,8 +207,8 @@ points against 15 for VDD, so each of them carries more current.
    VSS   48.06, 102.06, 150.66, 199.26          25, 75, 125
    ===== ====================================== ================
 
-The block's share of the chip's static drop limit is [VDD share] at VDD and
-[VSS share] at VSS.
+The block's share of the chip's static drop limit is 1.47% at VDD and 1.54%
+at VSS, which leaves 1.03% and 0.96% for the chip (section 4).
 
 6.4 Clocks and resets
 ---------------------
@@ -273,47 +290,51 @@ ways:
    OpenSTA still gives that port a slack (-284 ps at SS) that no path report
    shows.
 
-A port group fails when the slack of one of its ports differs between block
-and model by more than 2% of the period of its clock, as the sign-off's
-record check allows for its figures: 14.2 ps for core_clk and 40 ps for
-ahb_hclk. The check also fails when a port is timed on one side only or a
-line of a session can't be read. Inputs that no logic reads, the constant
-egress bits and scan_en are untimed on both sides. A copy of the SS model
-whose setup arc at ingress_tvalid was moved by 50 ps failed at that port with
-a difference of 50.0 ps.
+A timing model has no clock path inside it, so it cannot share one with
+the reference register. Where a launching register shares part of its clock
+path with the reference register, the block credits that part (clock
+reconvergence pessimism removal) and the model does not. The check therefore
+holds the model to the block's slack without that credit. A port group fails
+when the slack of one of its ports then differs between block and model by
+more than 2% of the period of its clock, as the sign-off's record check
+allows for its figures (14.2 ps for core_clk and 40 ps for ahb_hclk), or when
+the model gives any port more slack than the block by more than that. The
+check also fails when a port is timed on one side only or a line of a session
+can't be read. Inputs that no logic reads, the constant egress bits and
+scan_en are untimed on both sides. A copy of the SS model whose setup arc at
+ingress_tvalid was moved by 50 ps failed at that port with a difference of
+50.0 ps (the fault ``shifted_model_arc`` of the sign-off configuration after
+the ECO).
 
-The set of this folder gave the worst slacks below, in ps, with the largest
-difference between block and model over both corners.
+The hand-off set of run r09 gave the worst slacks below, in ps. The credit
+is the largest clock-path credit of the group, and the difference is the
+largest one between model and block without it.
 
 .. table::
 
-   ================ ========= ============ ============ ============ ============ ====== =======
-   Port group       Clock     SS setup,    SS setup,    FF hold,     FF hold,     Diff.  Verdict
-                              block        model        block        model
-   ================ ========= ============ ============ ============ ============ ====== =======
-   ingress in       core_clk  33.0         33.0         10.5         10.5         -2.7   pass
-   ingress_tready   core_clk  33.1         33.2         77.3         77.2         +0.1   pass
-   egress_tready    core_clk  34.2         34.2         34.1         34.1         0.0    pass
-   egress out       core_clk  20.0         12.8         38.5         38.5         -12.6  pass
-   slot_strobe      core_clk  120.2        120.2        18.5         18.5         0.0    pass
-   core_rst_n       core_clk  32.1         32.0         38.3         38.3         -0.1   pass
-   ahb_hresetn      ahb_hclk  683.2        683.2        21.2         21.2         0.0    pass
-   AHB-Lite in      ahb_hclk  647.7        647.5        15.7         15.7         -0.1   pass
-   AHB-Lite out     ahb_hclk  322.1        318.1        57.3         55.5         -9.4   pass
-   scan_in[0:14]    core_clk  169.7        169.7        16.4         16.4         0.0    pass
-   scan_in[15]      ahb_hclk  978.4        978.4        20.9         20.9         0.0    pass
-   scan_out[0:14]   core_clk  151.5        144.0        31.8         27.8         -16.6  fail
-   scan_out[15]     ahb_hclk  963.7        960.5        45.9         44.0         -3.2   pass
-   ================ ========= ============ ============ ============ ============ ====== =======
+   ================ ========= ======== ======== ======== ======== ====== ====== =======
+   Port group       Clock     SS setup SS setup FF hold  FF hold  Credit Diff.  Verdict
+                              block    model    block    model
+   ================ ========= ======== ======== ======== ======== ====== ====== =======
+   ingress in       core_clk  40.6     40.6     21.7     21.7     0.0    +0.0   pass
+   ingress_tready   core_clk  39.5     39.2     31.1     27.1     4.0    -0.3   pass
+   egress_tready    core_clk  37.2     37.2     31.9     31.9     0.0    -0.0   pass
+   egress out       core_clk  23.6     2.9      43.3     34.7     20.0   -0.8   pass
+   slot_strobe      core_clk  117.1    117.1    25.3     25.3     0.0    +0.0   pass
+   core_rst_n       core_clk  38.1     38.1     19.9     19.9     0.0    -0.0   pass
+   ahb_hresetn      ahb_hclk  586.5    586.5    24.7     24.7     0.0    -0.0   pass
+   AHB-Lite in      ahb_hclk  633.4    633.3    16.8     16.8     0.0    -0.1   pass
+   AHB-Lite out     ahb_hclk  219.9    212.9    87.4     82.6     12.1   -1.2   pass
+   scan_in[0:14]    core_clk  156.6    156.7    20.9     20.9     0.0    +0.0   pass
+   scan_in[15]      ahb_hclk  978.0    978.0    25.1     25.1     0.0    +0.0   pass
+   scan_out[0:14]   core_clk  85.7     78.4     32.5     28.5     20.0   -0.7   pass
+   scan_out[15]     ahb_hclk  864.9    858.9    90.2     86.6     5.9    -0.0   pass
+   ================ ========= ======== ======== ======== ======== ====== ====== =======
 
-Every input agrees within 2.7 ps. At the outputs the model reads less slack
-than the block, because the block credits the clock path that a launching
-register shares with the reference register (clock reconvergence
-pessimism), and the model has no such path. That credit is 16.4 ps at
-scan_out[0] in hold at FF, which fails the 14.2 ps tolerance by 2.4 ps. With
-the credit taken out of the block's slacks, every output agrees within 1.1 ps.
-The model is the pessimistic side wherever the two differ by more than
-0.1 ps.
+Without the credit every port agrees within 1.2 ps. With it the model reads
+up to 20.8 ps less slack than the block, at the egress outputs in setup at
+SS, so the model is the pessimistic side. Its thinnest figure is +2.9 ps of
+setup at the egress outputs, against +23.6 ps in the block.
 
 8. Chip-level checks
 ====================
@@ -325,7 +346,8 @@ where the check is flat.
 1. Hold at FF, flat, into and inside the block, with the chip's own clock
    arrival at core_clk and ahb_hclk. On this kit flat timing within a larger
    design read hold 4 to 6 ps worse than the block alone. The block's
-   thinnest port hold at FF is +10.5 ps, on the ingress inputs.
+   thinnest port hold at FF is +16.8 ps, on the AHB-Lite inputs, and its worst internal
+   hold at FF is +12.0 ps (sign-off, run r09).
 2. Output loads. The outputs are timed with the loads of section 3 and a
    150 ps transition limit. A heavier load must be timed again, from the
    model or flat.

@@ -447,6 +447,36 @@ below the root would not fit the insertion limit. The SRAM clock pins are
 balanced with the flip-flops. Insertion is at most 380 ps and skew at most 60 ps
 at every corner. The fabric tree is small and separate.
 
+Insertion and skew are measured on the layout that is handed off, after the
+Vt-swap ECO, with its extracted wires, SS and FF each in a session of its own
+(``make eco-clock-tree``). Skew is the spread of the rising edge's arrival
+over every flip-flop and SRAM clock pin, behind the clock gates too. The
+table below gives the figures of run r09 and the sinks that set the skew.
+
+.. table::
+
+   ========= ====== ========== ======== =========================================== ===============================================
+   Clock     Corner Insertion  Skew     Earliest sink                               Latest sink
+   ========= ====== ========== ======== =========================================== ===============================================
+   core_clk  SS     270.5 ps   47.6 ps  SRAM clock pin, bank 3 accumulator          gen_bank[3].bank.write_word[267], behind the
+                                                                                    bank's write gate
+   core_clk  FF     165.1 ps   26.1 ps  accumulator.carry_p[15]                     gen_bank[3].bank.write_word[267]
+   ahb_hclk  SS     165.8 ps   14.2 ps  .                                           .
+   ahb_hclk  FF     97.4 ps    11.3 ps  .                                           .
+   ========= ====== ========== ======== =========================================== ===============================================
+
+After the clock tree stage, with the clock wires estimated on M5, the skew at
+FF read 48.6 ps in run r08 and 50.3 ps in run r09, more than at SS (30.6 ps).
+The latest sink there was an SRAM clock pin (gen_bank[0].bank.accumulator in
+r09, against crossbar.readback_word[255] as the earliest). The SRAM clock pins
+sit at the upper end of the macros' pin edge, up to 80 um above the cell
+band, and the estimate gave each leaf wire up to them about 75 ps at both
+corners, because wire resistance does not scale with the corner while the
+cells' delays shrink by a third at FF. The routed wires on M5 to M7 are much
+faster than that estimate, so on the extracted layout the SRAM clock pins
+come early instead, and SS sets the largest skew, between an SRAM clock pin
+and the flip-flops behind bank 3's write gate (an ICGx2 and two buffers).
+
 8.2 Power
 ---------
 
