@@ -157,22 +157,22 @@ with its origin at the lower left corner, as the DEF gives it (``DIEAREA
 the north edge, which has no pins. M1 to M9 are blocked over the whole
 outline, so the chip reaches the block only at its edge pins and its M9
 supply straps. Every signal pin is a shape of 0.024 um by 0.084 um at the
-edge, placed as the following table gives.
+edge, placed as the following table gives for the layout of run r09.
 
 .. table::
 
    ============================================================ ====== ===== ==================
    Ports                                                        Edge   Layer Span (um)
    ============================================================ ====== ===== ==================
-   ingress_tvalid, ingress_tready, ingress_tdata[211:0]         west   M4    y 37.4 to 62.8
+   ingress_tvalid, ingress_tready, ingress_tdata[211:0]         west   M4    y 23.1 to 73.5
    ingress_tdata[255:212], not read                             west   M4    y 2.2 to 74.8
-   egress_tvalid, egress_tready, egress_tlast, egress_tdata     east   M4    y 30.3 to 70.2
-   scan_en                                                      south  M5    x 118.0
+   egress_tvalid, egress_tready, egress_tlast, egress_tdata     east   M4    y 11.8 to 73.3
+   scan_en                                                      south  M5    x 129.8
    core_clk                                                     south  M5    x 120.7
-   AHB-Lite port with ahb_hclk and ahb_hresetn                  south  M5    x 84.3 to 148.3
-   slot_strobe                                                  south  M5    x 142.8
-   core_rst_n                                                   south  M5    x 195.5
-   scan_in, scan_out                                            south  M5    x 17.6 to 224.6
+   AHB-Lite port with ahb_hclk and ahb_hresetn                  south  M5    x 63.0 to 139.1
+   slot_strobe                                                  south  M5    x 68.2
+   core_rst_n                                                   south  M5    x 133.3
+   scan_in, scan_out                                            south  M5    x 12.3 to 220.4
    ahb_hwdata[31:10] and ahb_htrans[0], not read                south  M5    x 0.8 to 240.7
    ============================================================ ====== ===== ==================
 
@@ -220,15 +220,16 @@ block's port budgets count instead from the arrival at a register near the
 mean of each tree, which the SDC helper picks as its reference. The table
 below gives, for each clock, the minimum period of the SS model, the early
 and late insertion that the models hold for a rising edge at zero slew, and
-the early and late arrival at the reference register in the block, all in ps.
+the early and late arrival at the reference register in the block, all in ps,
+for the hand-off set of run r09.
 
 .. table::
 
    ========= ======= =========== =============== =============== =============== ===============
    Clock     Period  Min. period Insertion, SS   Insertion, FF   Reference, SS   Reference, FF
    ========= ======= =========== =============== =============== =============== ===============
-   core_clk  709     695.9       197.4 to 253.6  123.8 to 160.0  208.7 to 244.9  126.5 to 148.8
-   ahb_hclk  2000    786.2       104.7 to 120.4  63.3 to 74.5    102.9 to 123.8  63.6 to 75.4
+   core_clk  709     698.8       188.6 to 241.6  116.8 to 149.8  196.1 to 233.6  120.3 to 142.2
+   ahb_hclk  2000    856.2       114.9 to 136.9  68.8 to 83.6    117.6 to 140.8  72.1 to 84.8
    ========= ======= =========== =============== =============== =============== ===============
 
 A neighbour of the block meets its budget of the specification when it is

@@ -27,10 +27,12 @@ a dot marks a stage not reached.
    r06   69f0b09   power, ir    +12.9     0         +3.8    0          .      11,592 um2   r06_power_grid.rst
    r07   baf2007   ECO          +16.9     0         +3.9    0          0      11,541 um2   r07_vt_swap.rst
    r08   90a82c3   ECO          +16.9     0         +10.3   0          0      11,692 um2   r08_hold_margin.rst
+   r09   75c4cd2   release      +14.2     0         +12.0   0          0      11,574 um2   r09_release.rst
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
 
 The RTL was frozen at commit d9ba6ee, after run r05 had passed coverage and
-mutants on it. runs/signoff.csv holds the figures that sign-off's ``--record``
-wrote for both configurations in run r08. Run r08's layout after the
-Vt-swap ECO is the one handed off, and it is signed off.
-
+mutants on it, and changed twice since for a finding (r09). runs/signoff.csv
+is generated: sign-off's ``--record`` wrote it for both configurations from
+the layout of run r09, and the release run compared against it. Run r09's
+layout after the Vt-swap ECO is release 1.0, the one handed off, and it is
+signed off.
