@@ -110,8 +110,10 @@ def read_power(prefix, max_unannotated):
 # ----------------------------------------------------------------------------
 
 # The limit applies to the standard cells. The SRAM views charge their
-# clock pin at every edge, enabled or not, so the macros' figure does not
-# follow their idle state and is shown beside it only.
+# clock pin at every edge, enabled or not, so without the SRAM clock gates
+# the macros' figure does not follow their idle state and is shown beside
+# it only. With the gates in front of the macros the whole block can be
+# held to a limit of its own.
 def compare(args):
     spans = read_windows(args.windows)
     power = {"load": read_power(args.load, args.max_unannotated),
@@ -128,9 +130,15 @@ def compare(args):
     ratio = power["idle"]["cells"] / power["load"]["cells"]
     total_ratio = power["idle"]["total"] / power["load"]["total"]
     print(f"idle / load, standard cells  {ratio:.1%} (limit {args.limit:.0%})")
-    print(f"idle / load, with the SRAMs  {total_ratio:.1%}")
+    if args.whole_block_limit is None:
+        print(f"idle / load, with the SRAMs  {total_ratio:.1%}")
+    else:
+        print(f"idle / load, with the SRAMs  {total_ratio:.1%} (limit {args.whole_block_limit:.0%})")
     if ratio > args.limit:
         raise CheckError(f"idle power is {ratio:.1%} of full load, limit {args.limit:.0%}")
+    if args.whole_block_limit is not None and total_ratio > args.whole_block_limit:
+        raise CheckError(f"whole-block idle power is {total_ratio:.1%} of full load, "
+                         f"limit {args.whole_block_limit:.0%}")
     print("PASS: idle power")
 
 
@@ -144,6 +152,7 @@ def main():
     compare_command.add_argument("--windows", required=True)
     compare_command.add_argument("--limit", type=float, default=0.15)
     compare_command.add_argument("--max-unannotated", type=float, default=0.01)
+    compare_command.add_argument("--whole-block-limit", type=float, help="limit with the SRAMs, none by default")
     compare_command.add_argument("load", help="report prefix of the full-load window")
     compare_command.add_argument("idle", help="report prefix of the idle window")
     args = parser.parse_args()
