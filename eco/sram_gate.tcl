@@ -12,7 +12,7 @@ file mkdir $eco_dir
 # The RTL's gate is ICGx5 in LVT. Its SLVT twin, of the same layout and
 # one BUFx16f wide, matches the delay of the buffer that it stands in for.
 set gate_master          ICGx5_ASAP7_75t_SL
-set enable_buffer_master BUFx4_ASAP7_75t_R
+set enable_buffer_master BUFx4_ASAP7_75t_SL
 set changed_file         $eco_dir/changed_nets.txt
 set kept_file            $eco_dir/kept_nets.txt
 
@@ -273,6 +273,7 @@ proc edit_step {} {
   set removed_cells {}
   set removed_nets {}
   set added_cells {}
+  set swapped_drivers {}
   set buffer_lib [[ord::get_db] findMaster $enable_buffer_master]
   set kept_names {}
   set gates {}
@@ -342,9 +343,17 @@ proc edit_step {} {
 
     # The enable's driver is a small gate beside the macro's pins, often far
     # from the clock gate, so a buffer beside that driver carries the enable
-    # over the distance.
-    lassign [[[driver_of $enable_net] getInst] getLocation] driver_x driver_y
-    regsub {\.macro$} $macro {_gate_enable} buffer_name
+    # over the distance. The gate sits high in the tree and is clocked about
+    # 120 ps before the macro at SS, so the driver takes its SLVT twin, of
+    # the same layout, to keep the enable's setup.
+    set driver [[driver_of $enable_net] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$driver getMaster] getName] -> stem]} {
+      lappend swapped_drivers "[$driver getName] [[$driver getMaster] getName] ${stem}SL"
+      $driver swapMaster [[ord::get_db] findMaster ${stem}SL]
+    }
+    regsub {\.macro$} $macro {_enable_buffer} buffer_name
+    regsub {\.macro$} $macro {_gate_enable} buffered_name
     set buffer [odb::dbInst_create $block $buffer_lib $buffer_name]
     lassign [free_spot $occupied $wires $driver_x $driver_y $buffer_lib] buffer_x buffer_y buffer_orient buffer_row buffer_nets
     $buffer setOrient $buffer_orient
@@ -353,7 +362,7 @@ proc edit_step {} {
     dict lappend occupied $buffer_row [list $buffer_x [expr {$buffer_x + [$buffer_lib getWidth]}]]
     lappend gates $buffer
     lappend added_cells $buffer_name
-    set buffered_net [odb::dbNet_create $block $buffer_name]
+    set buffered_net [odb::dbNet_create $block $buffered_name]
     [$buffer findITerm A] connect $enable_net
     [$buffer findITerm Y] connect $buffered_net
     [$gate findITerm ENA] connect $buffered_net
@@ -425,6 +434,9 @@ proc edit_step {} {
   puts $report "upper buffers taken out: [join $removed_cells]"
   puts $report "their nets taken out: [join $removed_nets]"
   puts $report "enable buffers added: [join $added_cells]"
+  foreach entry $swapped_drivers {
+    puts $report [format "enable driver %s takes %s for %s" {*}[lrange $entry 0 0] [lindex $entry 2] [lindex $entry 1]]
+  }
   puts $report "nets to route: [llength $changed], of which [llength $moved] only because the gates cover their wires"
   close $report
 
@@ -615,7 +627,107 @@ proc tune_step {} {
   write_verilog -remove_cells [concat $fill_masters $tap_master] $eco_dir/$design.v
 }
 
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Nets drawn anew in the route step can come out longer than they were,
+# and the trunks that took new loads move some registers' clocks by a few
+# ps. At SS, a driver whose routed net breaks the slew margin, and the
+# slowest cell of the worst path while it misses the setup margin, take a
+# faster flavour of the same layout, so no wire moves.
+proc repair_step {} {
+  global eco_dir design fill_masters tap_master tech_lef cell_lefs macro_lefs layout_flavours macro_libs
+  global platform changed_file
+
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  define_corners ss
+  foreach lib [concat [corner_libs SS $layout_flavours] $macro_libs] { read_liberty $lib }
+  source $platform/setRC.tcl
+  read_db $eco_dir/$design.odb
+  read_spef $eco_dir/$design.ss.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set block [block]
+
+  set slew_limit   300.0
+  set setup_margin 5.0
+  set faster {R L L SL}
+  set report [open $eco_dir/repair.rpt w]
+
+  proc faster_twin {inst} {
+    upvar faster faster
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} { return "" }
+    return [[ord::get_db] findMaster $stem[dict get $faster $flavour]]
+  }
+
+  # slew on the nets routed anew
+  set file [open $changed_file]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    for {set round 0} {$round < 3} {incr round} {
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst <= $slew_limit} break
+      set driver [[driver_of $net] getInst]
+      set twin [faster_twin $driver]
+      if {$twin eq ""} break
+      puts $report [format "slew %6.1f ps on %s: %s takes %s" $worst $name [$driver getName] [$twin getName]]
+      $driver swapMaster $twin
+    }
+  }
+
+  # setup, one cell of the worst path at a time
+  for {set round 0} {$round < 60} {incr round} {
+    set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set slack [expr {[$end slack] * 1e12}]
+    if {$slack >= $setup_margin} break
+    set slowest ""
+    set slowest_delay -1
+    set previous ""
+    # the path's pins run from its end back to its start
+    foreach pin [lreverse [[$end path] pins]] {
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL"} continue
+      set inst [$term getInst]
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      if {$previous ne "" && [$inst getName] eq [lindex $previous 0] && [$term isOutputSignal]} {
+        set delay [expr {$arrival - [lindex $previous 1]}]
+        if {$delay > $slowest_delay && [faster_twin $inst] ne "" && [[$term getNet] getSigType] ne "CLOCK"} {
+          set slowest $inst
+          set slowest_delay $delay
+        }
+      }
+      set previous [list [$inst getName] $arrival]
+    }
+    if {$slowest eq ""} {
+      puts $report [format "setup %+6.1f ps at %s: no cell left to swap" $slack [get_full_name [$end pin]]]
+      break
+    }
+    set twin [faster_twin $slowest]
+    puts $report [format "setup %+6.1f ps at %s: %s takes %s" $slack [get_full_name [$end pin]] [$slowest getName] [$twin getName]]
+    $slowest swapMaster $twin
+  }
+  set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  puts $report [format "worst setup slack at SS after repair: %+.1f ps" [expr {[$end slack] * 1e12}]]
+  close $report
+
+  write_db  $eco_dir/$design.odb
+  write_def $eco_dir/$design.def
+  write_verilog -remove_cells [concat $fill_masters $tap_master] $eco_dir/$design.v
+}
+
 switch $step {
+  repair { repair_step }
   edit   { edit_step }
   route  { route_step }
   finish { finish_step }

@@ -37,6 +37,13 @@ $(SRAM_GATE_LAYOUT)/arrivals_before_ff.txt: $(SRAM_GATE_OUT)/layout.sha
 $(SRAM_GATE_LAYOUT)/$(LEVEL).def: $(SRAM_GATE_LAYOUT)/arrivals_before_ff.txt
 	$(call logged,$(SRAM_GATE_ENV) ECO_STEP=edit $(PNR_RUN) eco/sram_gate.tcl,$(SRAM_GATE_LAYOUT)/edit.log)
 	@cat $(SRAM_GATE_LAYOUT)/edit.rpt
+	@for corner in SS FF; do \
+	  $(FLOW_ENV) CHECK_CORNER=$$corner CHECK_DB=$(SRAM_GATE_LAYOUT)/edit.odb CHECK_SPEF=placement \
+	    CHECK_REPORT=$(SRAM_GATE_LAYOUT)/edit_clock_$$corner.rpt \
+	    $(PNR_RUN) scripts/routed_clock_tree.tcl > $(SRAM_GATE_LAYOUT)/edit_clock_$$corner.log 2>&1 \
+	    || { tail -n 25 $(SRAM_GATE_LAYOUT)/edit_clock_$$corner.log; exit 1; }; \
+	  grep -E '^core_clk' $(SRAM_GATE_LAYOUT)/edit_clock_$$corner.log | sed 's/^/edited, on estimates: /'; \
+	done
 	@round=1; while :; do \
 	  $(SRAM_GATE_ENV) ECO_STEP=route $(PNR_RUN) eco/sram_gate.tcl > $(SRAM_GATE_LAYOUT)/route_$$round.log 2>&1 \
 	    || { tail -n 25 $(SRAM_GATE_LAYOUT)/route_$$round.log; exit 1; }; \
@@ -54,8 +61,11 @@ $(SRAM_GATE_LAYOUT)/$(LEVEL).def: $(SRAM_GATE_LAYOUT)/arrivals_before_ff.txt
 	  echo "router check of the spliced layout: $$count violations"; test $$count -eq 0
 	$(call logged,$(SRAM_GATE_ENV) ECO_STEP=tune $(PNR_RUN) eco/sram_gate.tcl,$(SRAM_GATE_LAYOUT)/tune.log)
 	@cat $(SRAM_GATE_LAYOUT)/tune.rpt
+	$(call logged,$(SRAM_GATE_ENV) ECO_STEP=repair $(PNR_RUN) eco/sram_gate.tcl,$(SRAM_GATE_LAYOUT)/repair.log)
+	@cat $(SRAM_GATE_LAYOUT)/repair.rpt
 
-# The tune step swaps only flavours, so the finish step's parasitics hold.
+# The tune and repair steps swap only flavours, so the finish step's
+# parasitics hold.
 $(SRAM_GATE_LAYOUT)/$(LEVEL).odb $(SRAM_GATE_LAYOUT)/$(LEVEL).v $(SRAM_GATE_LAYOUT)/$(LEVEL).ss.spef \
   $(SRAM_GATE_LAYOUT)/$(LEVEL).ff.spef: $(SRAM_GATE_LAYOUT)/$(LEVEL).def ;
 

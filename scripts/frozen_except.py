@@ -39,7 +39,7 @@ def main():
         sys.exit("FAIL: no line of removed buffers in edit.rpt")
     removed = removed.group(1).split()
     extra = []
-    for label in ("their nets taken out", "enable buffers added"):
+    for label in ("their nets taken out",):
         found = re.search(rf"^{label}: (.*)$", edit, re.M)
         if not found:
             sys.exit(f"FAIL: no line '{label}' in edit.rpt")
@@ -48,7 +48,8 @@ def main():
     if len(leaves) != 12:
         sys.exit(f"FAIL: {len(leaves)} leaf buffers in edit.rpt, not 12")
     gates = [f"gen_bank[{bank}].bank.{macro}_gate.gate" for bank in range(4) for macro in MACROS]
-    gated = [f"gen_bank[{bank}].bank.{macro}_clk" for bank in range(4) for macro in MACROS]
+    gated = [f"gen_bank[{bank}].bank.{macro}_{suffix}" for bank in range(4) for macro in MACROS
+             for suffix in ("clk", "gate_enable")]
     names = sorted(set(gates + gated + removed + extra + leaves + nets))
 
     text = f'''# ----------------------------------------------------------------------------
@@ -67,7 +68,8 @@ except = [
 ]
 reason = """the ECO adds the twelve SRAM clock gates and their gated clock nets, \\
 takes out the {len(removed)} upper clock buffers that are left with no load, buffers \\
-each gate's enable, and may give a leaf buffer a faster flavour; only the {len(nets)} nets that it routes, in a \\
+each gate's enable and gives each enable's driver a faster flavour of the same \\
+layout, as it may a leaf buffer; only the {len(nets)} nets that it routes, in a \\
 session of their own with every other net held, change on any layer"""
 '''
     args.output.write_text(text)

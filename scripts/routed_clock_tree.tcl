@@ -32,7 +32,12 @@ foreach {layer resistance} $thick_layer_rc {
 }
 
 read_db $database
-read_spef $spef
+if {$spef eq "placement"} {
+  # an edited database ahead of its route, on wire estimates
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -221,12 +221,11 @@ to_ns   = "load_end_ns"
 # Faults of the own checks
 # ----------------------------------------------------------------------------
 
-# Each check reads the copy's build as it stands, with the ECO or the views'
-# stamp named to make with -o so that neither is redone. Views that are not
-# built yet are written once, because make signoff runs this file before it
-# makes the views. Their work folder is made first, since the stamp's rule,
-# which -o skips, would make it. Idle power runs its workload and power
-# windows again on the damaged netlist, which takes some minutes.
+# Each check reads the copy's build as it stands, with the ECO named to
+# make with -o so that it is not redone. Idle power runs its workload and
+# power windows again on the damaged netlist, which takes some minutes. The
+# hand-off views come from the layout of release 1.1, so their faults stand
+# in that layout's configuration.
 
 [[fault]]
 name    = "rvt_shortfall"
@@ -250,23 +249,8 @@ says    = "FAIL: idle power is"
 needs   = ["build/srstrack/eco/srstrack.v", "build/srstrack/eco/srstrack.ss.spef", "build/idle/*"]
 
 [[fault]]
-name    = "dropped_abstract_pin"
-build   = "mkdir -p build/srstrack/views_work && make views -o build/srstrack/views_work/views.sha THREADS=4 && python3 tests/faults/drop_lef_pin.py build/srstrack/views/srstrack.lef 'ingress_tdata[0]'"
-command = "mkdir -p build/srstrack/views_work && make views-check -o build/srstrack/views_work/views.sha THREADS=4"
-says    = "srstrack.lef lacks 1 ports of the netlist"
-needs   = ["build/srstrack/views/*", "build/srstrack/eco/srstrack.odb", "build/srstrack/eco/srstrack.v",
-           "build/srstrack/eco/srstrack.ss.spef", "build/srstrack/eco/srstrack.ff.spef"]
-
-[[fault]]
 name    = "slow_clock_root"
 build   = "make -f tests/faults/plant.mk plant-slow_clock_root PLANT_DB=build/srstrack/eco/srstrack.odb THREADS=4"
 command = "make eco-clock-tree -o build/srstrack/eco/srstrack.def THREADS=4"
 says    = "faults against 380.0 ps insertion"
 needs   = ["build/srstrack/eco/srstrack.odb", "build/srstrack/eco/srstrack.ss.spef", "build/srstrack/eco/srstrack.ff.spef"]
-
-[[fault]]
-name    = "shifted_model_arc"
-build   = "python3 tests/faults/shift_lib_arc.py build/srstrack/handoff/srstrack.ss.lib ingress_tvalid setup_rising 50"
-command = "make handoff-timing -o build/srstrack/handoff/SHA256SUMS -o build/srstrack/views_work/srstrack.func.sdc THREADS=4"
-says    = "ingress_tvalid differs by -50.0 ps"
-needs   = ["build/srstrack/handoff/*", "build/srstrack/views_work/srstrack.func.sdc"]
