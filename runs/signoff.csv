@@ -42,3 +42,25 @@ srstrack_eco,setup_slack_ns,0.014232
 srstrack_eco,synth_cells,60857
 srstrack_eco,timed_endpoints,54488
 srstrack_eco,wire_length_um,721421
+srstrack_sram_gate,bench_holdoff_decision_cycles,0
+srstrack_sram_gate,bench_idle_end_ns,14266
+srstrack_sram_gate,bench_idle_start_ns,11998
+srstrack_sram_gate,bench_ingress_cycles,2046
+srstrack_sram_gate,bench_load_end_ns,11926
+srstrack_sram_gate,bench_load_start_ns,9001
+srstrack_sram_gate,bench_walk_cycles,2079
+srstrack_sram_gate,bench_writeback_cycles,14
+srstrack_sram_gate,cell_area_um2,11578.8
+srstrack_sram_gate,cell_leakage_mw,0.117639
+srstrack_sram_gate,core_area_um2,17097.4
+srstrack_sram_gate,die_area_um2,39251.5
+srstrack_sram_gate,excepted_endpoints,1602
+srstrack_sram_gate,exceptions,12
+srstrack_sram_gate,hold_slack_ns,0.010817
+srstrack_sram_gate,max_delays_ns,11.418
+srstrack_sram_gate,period_ns,0.709
+srstrack_sram_gate,power_mw,74.4692
+srstrack_sram_gate,setup_slack_ns,0.012083
+srstrack_sram_gate,synth_cells,62393
+srstrack_sram_gate,timed_endpoints,54512
+srstrack_sram_gate,wire_length_um,722119
