@@ -10,6 +10,7 @@ set -u
 passed=0
 failed=0
 failures=()
+begin=$(date +%s)
 mkdir -p build/steps
 
 for step in "$@"; do
@@ -31,5 +32,5 @@ done
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(( $(date +%s) - begin )) s"
 [ "$failed" -eq 0 ]
