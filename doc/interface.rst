@@ -337,6 +337,16 @@ free for its word, counting the operations in flight. egress_tvalid is low
 whenever core_rst_n is low. While egress_tready is low the walk pauses and the
 word on the port stays unchanged until it is accepted.
 
+4.9 Memory clocks
+-----------------
+
+From release 1.1 each SRAM macro is clocked only in the cycles in which it
+is read or written, and in every cycle of scan shift (scan_en high). Between
+accesses the macro gets no clock edge, and its read port keeps its last
+output word. The capture register of the bank loads only in the cycle after
+a read, so that word is never used. No port, register, latency or rate of
+this document differs from release 1.0, and the reference model is the same.
+
 5. Registers
 ============
 

@@ -544,3 +544,208 @@ and COUNTS when the only change since the last status word is bit 3 of WALKS
 rising. The interface document allows ahb_hclk to stop, and the run
 ``fabric_clock_stop`` stops it across eight walks that leave every other field
 as it was, so this mutant is caught.
+
+10. Release 1.1: SRAM clock gates
+=================================
+
+10.1 Change
+-----------
+
+Release 1.1 clocks each SRAM macro only in the cycles that access it. One
+integrated clock gate stands in front of each of the twelve SRAM clock pins,
+three in each ``bank``. A gate's enable is its macro's own chip enable:
+``read_enable || write_state`` for the two state macros and ``read_enable ||
+write_accumulator`` for the accumulator macro. Both terms come from
+registers, so the enable is one OR gate from a flip-flop. The test enable is
+``scan_en``, so in scan shift every macro is clocked as in release 1.0.
+
+Between accesses a macro gets no clock edge, and its read port keeps the last
+word instead of being clocked with its chip enable low. The capture register
+loads only in the cycle after a read, so no logic reads the port at another
+time. No cycle is added. The walk, the ingress figure, the same-cycle
+hold-off, the read to write-back of 14 cycles and the bit-exact output stay
+as they are (interface document, sections 4.6 and 4.9).
+
+10.2 Idle power
+---------------
+
+The kit's SRAM view charges 1.345 pJ on every clock edge, rising and falling,
+whether or not the macro is enabled. At 1.41 GHz that is 1.345 pJ x 2 x 1.41
+GHz = 3.8 mW for each macro and 45.5 mW for the twelve, which is nearly all
+of the block's idle power. Release 1.0 therefore meets the idle target for
+the standard cells (6.8%, 2.93 of 43.11 mW, run r09) but draws 55.4% of full
+load at idle with the SRAMs counted.
+
+With the gates, an idle macro draws only its leakage, 1.55 mW for the
+twelve. At full load an operation every second cycle reads the three macros
+of its bank and later writes them, so on average three of the twelve macros
+are clocked in a cycle. The estimates are given in the table below.
+
+.. table::
+
+   ======================= ============================= =============================
+   Window                  Standard cells                SRAMs
+   ======================= ============================= =============================
+   idle                    2.93 mW                       1.55 mW (leakage)
+   full load               43.11 mW                      3 x 3.8 + 1.55 = 13.0 mW
+   ======================= ============================= =============================
+
+Idle is about 4.5 mW against about 56 mW at full load, about 8%, inside the
+15% that applies to the standard cells alone. The figures rest on the SRAMs'
+typical view and are estimates.
+
+10.3 ECO method
+---------------
+
+Release 1.0 is handed off, so the change is a functional ECO on its
+database, the routed layout after the Vt-swap ECO. The frozen RTL and
+scripts stay as they are and still rebuild release 1.0. The RTL change is
+the patch ``eco/sram_gate.patch``, which changes ``bank.sv`` and adds
+``sram_clock_gate.sv`` around ICGx5_ASAP7_75t_L. Make applies it to a copy
+of the RTL, and synthesis of the copy must keep the twelve gates with their
+cell and names.
+
+Every macro has its own leaf clock buffer, a BUFx16f that drives only that
+clock pin over about 90 um of wire up the channel (RVT for ten macros, LVT
+for the state_high macros of banks 1 and 2). The buffer above it (the upper
+buffer) drives one to six leaves. The ECO (``eco/sram_gate.tcl``, make
+sram-gate) keeps the leaf buffer and its wire, and puts the gate in front of
+the leaf. The gate takes its clock from the trunk net that fed the upper
+buffer and stands beside the upper buffer, so the gate's delay takes the
+place of the upper buffer's. An upper buffer that is left with no load is
+taken out (five of them). The layout uses the SLVT twin of the RTL's cell,
+ICGx5_ASAP7_75t_SL, which is as wide as a BUFx16f (1.188 um) and about as
+fast as the upper buffers into the branch wire. A leaf buffer whose macro
+edge still comes more than 4 ps later at FF takes a faster flavour of the
+same layout (the tune step).
+
+The enable taps the OR output that drives the macro's chip-enable pin, ahead
+of any hold buffer on that pin. That output is a NAND2x1 (an OR of the
+registers' inverted outputs) beside the macro pins, with about 22 fF of load
+and 0.35 ns of slew at SS. A gate fed from the trunk is clocked about 120 ps
+before its macro at SS, so the enable has that much less time than at the
+macro pin. A first layout missed the enable's setup at three gates by up to
+35 ps and the 0.32 ns slew limit at four enable pins. The ECO therefore puts
+a BUFx4 in SLVT beside the enable's driver to carry the enable to the gate,
+and gives the driver its SLVT twin of the same layout. The test enable joins
+the nearest net of the scan enable tree that carries ``scan_en`` true, since
+that tree also has inverters.
+
+Three other forms were tried on the routed layout and dropped, judged by the
+arrival at each macro clock pin after routing and extraction. They are
+listed in the following table against the budget of section 10.4.
+
+.. table::
+
+   ================================================ =============================================
+   Form                                             Macro edge at FF against release 1.0
+   ================================================ =============================================
+   ICGx8DC_ASAP7_75t_L in place of the leaf buffer  no free place within 20 um of 2 leaves, and
+                                                    +8 to +41 ps 15 to 25 um from the others
+   ICGx8DC_ASAP7_75t_SL, the same                   +6 to +39 ps
+   ICGx5_ASAP7_75t_SL in place of the leaf buffer   +4 to +20 ps, its weaker drive slowing the
+                                                    edge on the 90 um wire
+   ICGx5_ASAP7_75t_SL before the leaf, fed from the −2.8 to +3.7 ps (kept)
+   trunk above the upper buffer
+   ================================================ =============================================
+
+No cell of the start layout moves. Only fill gives way to the new cells
+(about 190 fill cells), and the gaps are filled again. The router moves
+neighbouring wires and clock trunks when it routes a change into a finished
+layout, so the changed nets are routed in a session of their own from the
+DEF, with every other net made special and the wires of those near the
+change held as fixed special wiring, and their wires are spliced into the
+edited DEF. Nets whose wires lie on the new cells' pins are routed again
+with them. The trunks and the enables keep their wires and the router joins
+the new pins to them, because a trunk drawn anew in that session came out up
+to 20 ps slower. A round of that route which leaves violations adds the held
+nets that they name, and the next round routes those too.
+
+The ECO's sign-off configuration, ``signoff/srstrack_sram_gate.toml``, has
+the locked limits, the leakage goal of the Vt-swap ECO and its own goals. Its
+``[frozen]`` table (``signoff/srstrack_sram_gate.frozen.toml``, written by
+make sram-gate-frozen from the ECO's reports) keeps ports, pins, outline,
+placement, clock tree and every layer against the release 1.0 DEF, with only
+the ECO's cells and routed nets excepted. The ECO netlist is proven equal to
+the patched RTL, and the testbench of release 1.0 passes unchanged on the
+patched RTL and on every netlist of the ECO.
+
+10.4 Clock budgets
+------------------
+
+The gate's delay is the main hazard. ICGx2_ASAP7_75t_L at the foot of a macro
+takes about 58 ps at FF and 122 ps at SS into the 40 fF of the clock pin and
+its wire, while the leaf buffer in front of it gains only 13 to 63 ps from its
+lighter load. Placed in front of the pin, it would move the macro's edge 31
+to 45 ps later at FF and 59 to 95 ps later at SS.
+
+At FF every macro input (address, enables and 320 write-data bits for each
+bank, about 1,400 pins) needs about 63 ps of hold after the edge with the
+derate and uncertainty, and hold repair left those pins 5 to 10 ps above
+that. A later macro edge takes from that margin, so the arrival at each macro
+clock pin may change by at most +5 ps at FF. A shift of 31 to 45 ps would
+fail hold at most of the pins by 20 to 35 ps.
+
+At SS the macro clock pins are the earliest sinks of core_clk (222.9 ps,
+against 270.5 ps for the latest flip-flop, run r09). Skew stays within 60 ps
+while each macro pin arrives no earlier than 270.5 - 60 = 210.5 ps and no
+later than 60 ps after the earliest flip-flop, about 288 ps. A macro edge
+moved by 59 to 95 ps would become the latest sink and give a skew of 54 to
+90 ps. The worst shift of 95 ps would still leave insertion at 270.5 + 95 =
+366 ps, under 380 ps, so insertion is not the limit.
+
+The gate's enable must set up at the gate, about 42 to 66 ps before its
+clock, against 55 ps at the macro pin. The gate's clock comes earlier than
+the pin's, but the gate stands nearer the issue register, so the enable path
+keeps about 100 ps of slack at SS. The budgets are collected in the following
+table.
+
+.. table::
+
+   ============================================ ==============================
+   Budget                                       Value
+   ============================================ ==============================
+   change of each macro pin's arrival, FF       at most +5 ps
+   each macro pin's arrival, SS                 about 210 to 288 ps (run r09)
+   clock insertion, core_clk                    under 380 ps
+   clock skew, core_clk                         within 60 ps
+   setup slack of the gate's enable, SS         about 100 ps
+   ============================================ ==============================
+
+Each macro pin's arrival before and after the ECO is compared at SS and FF
+on extracted wires (make sram-gate-arrivals), and insertion and skew are
+measured on the routed layout with its extracted wires, SS and FF each in a
+session of its own (make sram-gate-clock-tree). Before its route, the
+edited database is held to the same limits on placement estimates of every
+wire, which the ECO step itself checks. Hold at every macro input pin
+is checked at FF in both modes, each in a session of its own (make
+sram-gate-hold). That step fails on a miss and adds no hold buffers, since
+the macro edges stay within the budget. In shift mode the gates are held
+open by ``scan_en``, which the timing of that mode sees.
+
+10.5 Targets
+------------
+
+The targets of release 1.1 are measured on the layout after its ECO. They are
+listed in the table below.
+
+.. table::
+
+   ================================================ ==================================================
+   Target                                           Limit
+   ================================================ ==================================================
+   power at idle, standard cells and SRAMs          at most 15% of full load
+   together
+   macro clock edges in every bench run             only in cycles that access the macro
+   macro clock edges in scan shift                  every core_clk edge
+   clock arrival at the macro pins                  the budgets of section 10.4
+   ECO netlist against the patched RTL              equivalent, scan_en held low
+   every target of release 1.0                      as in release 1.0, with the walk, ingress,
+                                                    hold-off and write-back figures unchanged
+   ================================================ ==================================================
+
+Release 1.1 is signed off when one ``make signoff`` from a clean checkout
+gives ``SIGNOFF PASS`` with the release bars for ``srstrack``,
+``srstrack_eco`` and ``srstrack_sram_gate``, and every own check passes.
+The measured figures of that run stand in the README and in its run record
+(run r10).

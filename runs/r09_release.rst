@@ -10,16 +10,18 @@ r09: clean sign-off of both layouts, release 1.0
 ======
 
 One ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` was run on a clean
-clone of commit 75c4cd2 with an empty build folder. It rebuilt synthesis,
-the layout to GDS, the Vt-swap ECO and the hand-off set, ran both sign-off
-configurations against the release bars, their faults included, and then
-every own check of the target. Both configurations passed with nothing
-open, all 20 faults were caught (14 before the ECO, 6 after it), and the 16
-own checks passed. The figures of runs/signoff.csv had been recorded with
-``--record`` from a build of the same commit's flow in the working build
-(at 8 threads, every check but the faults), and the release run's figures
-matched them (``record``, 23 and 24 items). The excerpts below are from the
-release run.
+clone of commit 75c4cd24a4fd26453a16b00caf6d4fdf23155b9b (75c4cd2) with an
+empty build folder. That commit is release 1.0, and its full hash is the
+mark of the release. A tag ``v1.0`` on it is only a convenience, which a
+clone may lack. The run rebuilt synthesis, the layout to GDS, the Vt-swap
+ECO and the hand-off set, ran both sign-off configurations against the
+release bars, their faults included, and then every own check of the target.
+Both configurations passed with nothing open, all 20 faults were caught (14
+before the ECO, 6 after it), and the 16 own checks passed. The figures of
+runs/signoff.csv had been recorded with ``--record`` from a build of the
+same commit's flow in the working build (at 8 threads, every check but the
+faults), and the release run's figures matched them (``record``, 23 and 24
+items). The excerpts below are from the release run.
 
 ::
 
@@ -135,7 +137,15 @@ specification, section 7.3, gives the unit table of this placement.
 ==========
 
 The table compares the two configurations of this run. Slacks are
-sign-off's, with extracted wires, in the functional mode.
+sign-off's, with extracted wires, in the functional mode. Slacks, leakage,
+power, drop and cell area come from the ``report.json`` of each configuration
+(``build/signoff/srstrack`` before the ECO, ``build/signoff/srstrack_eco``
+after it), the slacks from its figures ``setup_slack_func_<corner>_ns`` and
+``hold_slack_func_<corner>_ns`` and the drop from its ``ir`` items. The Vt
+shares come from ``make vt-mix`` and ``make eco-vt-mix``. The cell leakage at
+TT after the ECO is the figure ``cell_leakage_mw``, and before it the sum over
+the standard cells of sign-off's ``power/instances.tsv``. The cell leakage at
+SS comes from the ECO's report (``build/srstrack/eco/eco.rpt``).
 
 .. table::
 
@@ -143,8 +153,8 @@ sign-off's, with extracted wires, in the functional mode.
    Figure                            before the ECO after the ECO
    ================================= ============== ==============
    setup slack, SS                   +14.2 ps       +14.2 ps
-   setup slack, TT                   +146.7 ps      +126.7 ps
-   setup slack, FF                   +189.3 ps      +176.9 ps
+   setup slack, TT                   +119.3 ps      +111.3 ps
+   setup slack, FF                   +144.5 ps      +139.8 ps
    hold slack, SS                    +34.9 ps       +34.5 ps
    hold slack, TT                    +20.5 ps       +20.3 ps
    hold slack, FF                    +12.0 ps       +12.0 ps
@@ -162,8 +172,9 @@ The Vt-swap ECO (the recovery) swapped 7,461 SLVT cells to LVT and then
 6,520 cells to RVT, 13,981 swaps in all, with no cell moved and no wire
 changed. Sign-off's ``frozen`` check found no other change against the final
 DEF. The ECO keeps 20 ps of setup slack at SS and every hold slack at FF at
-its start or 5 ps, so no slack fell at SS or FF. At TT, where the ECO does not
-look, setup fell by 20 ps and stayed above 126 ps. The cell leakage at TT fell
+its start or 5 ps, so the worst setup at SS and the worst hold at FF did not
+move. Setup at TT and FF, which the ECO does not look at, fell by 8.0 ps and
+4.7 ps, and hold at SS by 0.4 ps. The cell leakage at TT fell
 by 39%, and the block's leakage, which the SRAMs' fixed 1.547 mW dominates,
 by 4.2%.
 
@@ -236,3 +247,45 @@ extracted. Sign-off's rtl check rests on 20,000 random cycles for 630 of
 its 39,524 compare points, and the own equivalence check proves the final
 netlist against the RTL with scan_en held low. The protocol models
 (``make model``) were not run again, since the protocol did not change.
+
+7. Correction of the TT and FF setup figures
+============================================
+
+The table of section 4 first gave setup slack at TT and FF that were too
+high. Those figures were taken from the ``setup`` items of sign-off's slack
+check, which cover paths that end at a register or clock gate inside the
+block. Sign-off's setup figure
+(``setup_slack_func_<corner>_ns``) is the worst of those and of the
+``output_setup`` items, and at TT and FF the worst path runs from the input
+core_rst_n to the output egress_tvalid. At SS a register path is the worst,
+and every hold figure comes from a register path, so those figures were
+right. The release run's own reports show both items of each corner:
+
+::
+
+   setup/func/TT: 0.1467 ns (at least 0), egress_tready to egress.port_valid$_SDFFE_PP0P_/D
+   output_setup/func/TT: 0.11933 ns (at least 0), core_rst_n to egress_tvalid
+   setup/func/FF: 0.18927 ns (at least 0), egress_tready to egress.head_gate.gate/ENA
+   output_setup/func/FF: 0.14449 ns (at least 0), core_rst_n to egress_tvalid
+
+The lines are from ``build/signoff/srstrack/report.json`` of the release
+run. The configuration after the ECO reads the same way (``setup`` items
+0.12669 and 0.17691 ns, ``output_setup`` items 0.11129 and 0.13984 ns). The
+table now gives the figures of ``report.json``, as below. Nothing was run
+again, and runs/signoff.csv, which records only the worst slacks of all
+corners, is unchanged.
+
+.. table::
+
+   ===================== ================ ================ ================ ================
+   Setup slack           Before the ECO,  Before the ECO,  After the ECO,   After the ECO,
+                         first given      report.json      first given      report.json
+   ===================== ================ ================ ================ ================
+   TT                    +146.7 ps        +119.3 ps        +126.7 ps        +111.3 ps
+   FF                    +189.3 ps        +144.5 ps        +176.9 ps        +139.8 ps
+   ===================== ================ ================ ================ ================
+
+The port-to-port path from core_rst_n is bounded by its budget of the
+specification, section 6.2 (233 ps inside the block through egress_tvalid),
+and it meets every corner. No limit applies to TT or FF setup beyond a slack
+of zero, so no verdict changes.
