@@ -324,7 +324,8 @@ gated-share: $(OUT)/placed.odb
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
               equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing \
               sram-gate-equivalence sram-clock-edges sram-clock-edges-netlist sram-gate-scan sram-gate-idle-power \
-              sram-gate-arrivals sram-gate-clock-tree sram-gate-frozen-check sram-gate-hold
+              sram-gate-arrivals sram-gate-clock-tree sram-gate-frozen-check sram-gate-hold sram-gate-vt-mix \
+              sram-gate-gated-share
 
 # SIGNOFF_FLAGS=--release runs the three configurations against the
 # release bars, the release-only faults included.

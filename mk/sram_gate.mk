@@ -133,3 +133,12 @@ sram-gate-hold: $(SRAM_GATE_LAYOUT)/$(LEVEL).def
 	  grep -E '^(FAIL|macro input)' $(SRAM_GATE_LAYOUT)/hold_$$mode.log || tail -n 25 $(SRAM_GATE_LAYOUT)/hold_$$mode.log; \
 	done; \
 	exit $$status
+
+# Vt mix and gated share of the layout handed off, as after the Vt swap
+.PHONY: sram-gate-vt-mix sram-gate-gated-share
+
+sram-gate-vt-mix: $(SRAM_GATE_LAYOUT)/$(LEVEL).def
+	CHECK_DB=$(SRAM_GATE_LAYOUT)/$(LEVEL).odb CHECK_MIN_RVT=0.35 $(PNR_RUN) scripts/vt_mix.tcl
+
+sram-gate-gated-share: $(SRAM_GATE_LAYOUT)/$(LEVEL).def
+	CHECK_DB=$(SRAM_GATE_LAYOUT)/$(LEVEL).odb $(PNR_RUN) scripts/gated_share.tcl

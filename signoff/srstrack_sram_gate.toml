@@ -311,3 +311,17 @@ build   = "python3 tests/faults/swap_gate.py build/srstrack/sram_gate/layout/srs
 command = "make sram-gate-equivalence -o build/srstrack/sram_gate/layout/srstrack.def -o build/srstrack/sram_gate/synth/srstrack.v THREADS=4"
 says    = "sram_gate_final: exit 1"
 needs   = ["build/srstrack/sram_gate/layout/srstrack.v", "build/srstrack/sram_gate/synth/srstrack.v", "build/srstrack/synth/srstrack.v"]
+
+[[fault]]
+name    = "rvt_shortfall_after_gates"
+build   = "make -f tests/faults/plant.mk plant-swap_vt PLANT_DB=build/srstrack/sram_gate/layout/srstrack.odb PLANT_FROM=R PLANT_TO=L PLANT_SHARE=0.35 THREADS=4"
+command = "make sram-gate-vt-mix -o build/srstrack/sram_gate/layout/srstrack.def THREADS=4"
+says    = "FAIL: Vt mix"
+needs   = ["build/srstrack/sram_gate/layout/srstrack.odb"]
+
+[[fault]]
+name    = "ungated_flops_after_gates"
+build   = "make -f tests/faults/plant.mk plant-ungate_flops PLANT_DB=build/srstrack/sram_gate/layout/srstrack.odb THREADS=4"
+command = "make sram-gate-gated-share -o build/srstrack/sram_gate/layout/srstrack.def THREADS=4"
+says    = "FAIL: gated share below the limit"
+needs   = ["build/srstrack/sram_gate/layout/srstrack.odb"]
