@@ -61,24 +61,27 @@ block's Liberty model.
 VDD and VSS are fed on M9 at the points of a 50 um bump array (section 6.3).
 The limit of static IR drop is 2.5% of the supply for each rail, from the bump
 to the farthest cell, and the chip's grid above the block adds its own drop to
-the block's. The table below gives the block's drop in run r09, measured by
-sign-off on the layout after the Vt-swap ECO with ideal supplies at the feed
-points, over the full-load window of the workload at TT, with the macro
-estimates of the specification, section 7.5. The rest of the limit is the
-share left for the chip's grid and bumps.
+the block's. The table below gives the block's drop in run r10, measured by
+sign-off on the layout of release 1.1 with ideal supplies at the feed points,
+over the full-load window of the workload at TT, with the macro estimates of
+the specification, section 7.5. The rest of the limit is the share left for
+the chip's grid and bumps.
 
 .. table::
 
-   ===== ============== ================ ===================== =====================
-   Rail  Limit          Block's drop     Worst point           Left for the chip
-   ===== ============== ================ ===================== =====================
-   VDD   2.5% (17.5 mV) 1.47% (10.3 mV)  bank 1 state SRAM    1.03% (7.2 mV)
-   VSS   2.5% (17.5 mV) 1.54% (10.8 mV)  bank 1 state SRAM    0.96% (6.7 mV)
-   ===== ============== ================ ===================== =====================
+   ===== ============== ================ ======================== =====================
+   Rail  Limit          Block's drop     Worst point              Left for the chip
+   ===== ============== ================ ======================== =====================
+   VDD   2.5% (17.5 mV) 1.11% (7.8 mV)   clock buffer at 101, 14  1.39% (9.7 mV)
+   VSS   2.5% (17.5 mV) 1.27% (8.9 mV)   clock buffer at 120, 32  1.23% (8.6 mV)
+   ===== ============== ================ ======================== =====================
 
-The drop rests on estimated SRAM power (about 5.8 mW for each 256x128 macro
-in sign-off, against the specification's 2.0 mW), so it is pessimistic at the
-macros, where the worst point lies.
+Release 1.0 (run r09) dropped 1.47% on VDD and 1.54% on VSS, with its worst
+points at the bank 1 state SRAM. The SRAMs now draw power only when
+accessed, so the drop falls and its worst points move to the cells. It still
+rests on estimated SRAM power (about 5.8 mW for each clocked 256x128 macro
+in sign-off, against the specification's 2.0 mW), so it is pessimistic at
+the macros.
 
 5. Scan
 =======
@@ -92,9 +95,15 @@ high during shift. No chain crosses a clock domain.
 6.1 Files
 ---------
 
+The hand-off set is that of release 1.1, the layout after the SRAM clock
+gate ECO of the specification, section 10, which stands on the layout of
+release 1.0 after its Vt-swap ECO. Release 1.0 was the layout of commit
+75c4cd24a4fd26453a16b00caf6d4fdf23155b9b after the Vt-swap ECO, and make
+still rebuilds it.
+
 ``make handoff`` collects the hand-off set in ``build/srstrack/handoff``. Every
-file comes from the layout after the Vt-swap ECO (``build/srstrack/eco``),
-directly or through ``make views``, and the set is generated, never
+file comes from the layout after the SRAM clock gate ECO
+(``build/srstrack/sram_gate/layout``), directly or through ``make views``, and the set is generated, never
 committed. The target stops when a file of the set is missing or empty, and
 it refuses views written from another database. The set holds the files in
 the table below, with ``MANIFEST.txt``, which lists them with the same
@@ -108,17 +117,17 @@ and FF at 0.77 V and 0 C.
    ==================== =========================== ======= ====== ==============================================
    File                 Kind                        Corner  Mode   Source
    ==================== =========================== ======= ====== ==============================================
-   srstrack.odb         router database             .       .      ``eco/srstrack.odb``
-   srstrack.def         DEF of the routed layout    .       .      ``eco/srstrack.def``
-   srstrack.gds         GDS                         .       .      ``eco/srstrack.gds``
-   srstrack.v           Verilog, no supply pins     .       .      ``eco/srstrack.v``
+   srstrack.odb         router database             .       .      ``sram_gate/layout/srstrack.odb``
+   srstrack.def         DEF of the routed layout    .       .      ``sram_gate/layout/srstrack.def``
+   srstrack.gds         GDS                         .       .      ``sram_gate/layout/srstrack.gds``
+   srstrack.v           Verilog, no supply pins     .       .      ``sram_gate/layout/srstrack.v``
    srstrack.pg.v        Verilog, VDD and VSS pins   .       .      written by the router from the database
    srstrack.lef         LEF abstract                .       .      written by the router from the database
    srstrack.ss.lib      Liberty timing model        SS      func   the router, from the database and SS SPEF
    srstrack.tt.lib      Liberty timing model        TT      func   the router, from the database and SS SPEF
    srstrack.ff.lib      Liberty timing model        FF      func   the router, from the database and FF SPEF
-   srstrack.ss.spef     SPEF                        SS, TT  .      ``eco/srstrack.ss.spef``
-   srstrack.ff.spef     SPEF                        FF      .      ``eco/srstrack.ff.spef``
+   srstrack.ss.spef     SPEF                        SS, TT  .      ``sram_gate/layout/srstrack.ss.spef``
+   srstrack.ff.spef     SPEF                        FF      .      ``sram_gate/layout/srstrack.ff.spef``
    srstrack.func.sdc    SDC, in ps and fF           all     func   ``constraints/srstrack.func.sdc``
    srstrack.shift.sdc   SDC, in ps and fF           all     shift  ``constraints/srstrack.shift.sdc``
    ==================== =========================== ======= ====== ==============================================

@@ -28,11 +28,15 @@ a dot marks a stage not reached.
    r07   baf2007   ECO          +16.9     0         +3.9    0          0      11,541 um2   r07_vt_swap.rst
    r08   90a82c3   ECO          +16.9     0         +10.3   0          0      11,692 um2   r08_hold_margin.rst
    r09   75c4cd2   release      +14.2     0         +12.0   0          0      11,574 um2   r09_release.rst
+   r10   fa3bc77   release 1.1  +12.1     0         +10.8   .          0      11,579 um2   r10_release_1_1.rst
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
 
 The RTL was frozen at commit d9ba6ee, after run r05 had passed coverage and
 mutants on it, and changed twice since for a finding (r09). runs/signoff.csv
 is generated: sign-off's ``--record`` wrote it for both configurations from
 the layout of run r09, and the release run compared against it. Run r09's
-layout after the Vt-swap ECO is release 1.0, the one handed off, and it is
-signed off.
+layout after the Vt-swap ECO is release 1.0, and it is signed off. Run r10
+adds the SRAM clock gates to that layout as a functional ECO (release 1.1).
+Its ECO routes only the nets that it changes, so it has no global route and
+no overflow figure, and its rows of runs/signoff.csv were recorded from the
+working build of the same flow before the release run.
