@@ -178,8 +178,8 @@ scoreboard and the address has a cycle of its own.
 The clock gates of release 1.1 (specification, section 10) were reviewed
 before design work, from the requirements, the specification and the
 project as built. Four faults were shown, and the specification carries
-each fix. The table below numbers them on from section 1. Each row stays
-open until the sign-off run of release 1.1 has shown its fix.
+each fix. The table below numbers them on from section 1. Run r10, the release
+run of release 1.1, showed each fix.
 
 .. list-table::
    :header-rows: 1
@@ -194,27 +194,27 @@ open until the sign-off run of release 1.1 has shown its fix.
      - An ICGx2 added at the foot of a macro drives about 40 fF and moves the macro's clock edge 31 to 45 ps later at FF. About 1,400 macro input pins need about 63 ps of hold and were repaired to 5 to 10 ps above it, so most fail hold at FF by 20 to 35 ps, in both modes
      - high
      - Each macro pin's arrival may change by at most +5 ps at FF. The gate (ICGx5 in SLVT) stands in front of the macro's leaf buffer, fed from the trunk above the branch's upper buffer, so its delay takes the place of that buffer's, and a leaf buffer may take a faster flavour (specification, section 10.3)
-     - make sram-gate-arrivals (each macro pin before and after, SS and FF), sign-off hold at FF in both modes of signoff/srstrack_sram_gate.toml, open
+     - make sram-gate-arrivals (each macro pin before and after, SS and FF), sign-off hold at FF in both modes of signoff/srstrack_sram_gate.toml, passed in run r10
    * - 28
      - At SS the macro pins are the earliest sinks (222.9 ps against 270.5 ps), so a gate that adds 59 to 95 ps makes them the latest and gives 54 to 90 ps of skew against 60 ps
      - medium
      - Each macro pin stays inside the SS window that keeps skew within 60 ps (about 210 to 288 ps at r09), checked before and after routing
-     - make sram-gate-clock-tree (routed, extracted wires, SS and FF), make sram-gate-arrivals, open
+     - make sram-gate-clock-tree (routed, extracted wires, SS and FF), make sram-gate-arrivals, passed in run r10
    * - 29
      - The idle-power check fails only on the standard cells' share, so an ECO netlist with all twelve gates held open passes it
      - medium
      - The check of release 1.1 also fails when the whole block at idle, SRAMs included, exceeds 15% of full load
-     - make sram-gate-idle-power, with a planted fault that holds the twelve gates open and must make it fail, open
+     - make sram-gate-idle-power, with a planted fault that holds the twelve gates open and must make it fail, passed in run r10
    * - 30
      - The router moves neighbouring wires and clock trunks when it routes a change in place, so a [frozen] table that keeps the signal layers fails, and one that leaves them out proves nothing
      - medium
      - The changed nets are routed in a session of their own with every other net held, and spliced into the patched DEF, so [frozen] keeps every layer with only the ECO's cells and nets excepted
-     - sign-off's frozen check of signoff/srstrack_sram_gate.toml, open
+     - sign-off's frozen check of signoff/srstrack_sram_gate.toml, passed in run r10
    * - 31
      - Found in the ECO, not in the review. A gate fed from the trunk is clocked about 120 ps before its macro at SS, and its enable comes from the NAND2x1 beside the macro pins (0.35 ns of slew on about 22 fF). The enable missed setup at three gates by up to 35 ps, and four enable pins broke the 0.32 ns slew limit
      - high
      - A BUFx4 in SLVT beside the enable's driver carries the enable to the gate, and the driver takes its SLVT twin of the same layout
-     - sign-off setup and slew at SS in both modes of signoff/srstrack_sram_gate.toml, open
+     - sign-off setup and slew at SS in both modes of signoff/srstrack_sram_gate.toml, passed in run r10
 
 The review also worked the following cases through and found that they
 close:
