@@ -18,14 +18,10 @@ sign-off configurations against the release bars, their faults included,
 and then every own check of the target. All three configurations gave ``SIGNOFF PASS`` with nothing open:
 ``srstrack`` 30 passed (14 faults caught), ``srstrack_eco`` 31 passed (4
 faults caught) and ``srstrack_sram_gate`` 31 passed (11 faults caught), each
-record within 2% of runs/signoff.csv. Of the 25 own checks of ``make signoff``, 20 had passed when this record
-was committed (among them the equivalence of the ECO's netlist, the clock
-edge checks on the RTL and the netlist, the shift check and the hand-off
-checks). ``sram-gate-idle-power``, ``sram-gate-arrivals``,
-``sram-gate-clock-tree``, ``sram-gate-frozen-check`` and ``sram-gate-hold``
-were still running. Each of them had passed on the working build of the
-same flow at 8 threads, whose layout the frozen check in CI matched, and
-their figures in this record come from that build.
+record within 2% of runs/signoff.csv. All 25 own checks of ``make signoff`` passed (1,070 s), and the run
+ended with exit 0. Release 1.1 is signed off. The idle figures of the table
+were first taken on the working build of the same flow, and this run's
+``sram-gate-idle-power`` gave the same 5.8% and 7.5%.
 
 The figures of ``srstrack_sram_gate`` in runs/signoff.csv had been recorded
 with ``--record`` from the working build of commit 00228ed, whose layout
@@ -213,6 +209,5 @@ Each macro pin's clock arrival before and after the ECO is listed below
   hand on this run's layout: RVT 63.0%, LVT 25.3%, SLVT 11.7% of 76,978
   cells, and 12,335 of 12,599 flip-flops gated (97.9%). Their faults were
   seen to fail on planted copies of that layout, but not yet by sign-off.
-- The idle figures of the table were taken with make sram-gate-idle-power in
-  the working build of the same flow at 8 threads, before this run's own
-  checks reached that step.
+- The Vt mix and gated share checks of release 1.1 were not in this run's
+  own checks, as said above.
