@@ -2,6 +2,7 @@
   "top": "srstrack",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
@@ -17,6 +18,7 @@
     "rtl/egress.sv",
     "rtl/ahb_regs.sv",
     "rtl/cdc.sv",
+    "rtl/clock_control.sv",
     "rtl/srstrack.sv"
   ],
   "inc": [],

@@ -15,7 +15,8 @@ module bank (
   input  logic   [7:0] write_row_next,
   input  logic [319:0] write_word_next,
 
-  output logic [319:0] capture
+  output logic [319:0] capture,
+  output logic         writing
 );
 
   // --------------------------------------------------------------------------
@@ -52,6 +53,8 @@ module bank (
     end
   end
 
+  assign writing = write_state || write_accumulator;
+
   // --------------------------------------------------------------------------
   // Macros
   // --------------------------------------------------------------------------
@@ -63,9 +66,44 @@ module bank (
 
   assign address = (write_state || write_accumulator) ? write_row : read_row;
 
+  // Chip enables
+  logic state_enable;
+  logic accumulator_enable;
+
+  assign state_enable       = read_enable || write_state;
+  assign accumulator_enable = read_enable || write_accumulator;
+
+  // Each macro is clocked only in the cycles that access it. Its read port
+  // holds the last word between accesses, and the capture register loads
+  // only in the cycle after a read.
+  logic state_low_clk;
+  logic state_high_clk;
+  logic accumulator_clk;
+
+  sram_clock_gate state_low_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_low_clk)
+  );
+
+  sram_clock_gate state_high_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_high_clk)
+  );
+
+  sram_clock_gate accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
   sram_256x128 state_low (
-    .clk        (clk),
-    .enable     (read_enable || write_state),
+    .clk        (state_low_clk),
+    .enable     (state_enable),
     .write      (write_state),
     .address    (address),
     .write_data (write_word[127:0]),
@@ -73,8 +111,8 @@ module bank (
   );
 
   sram_256x64 state_high (
-    .clk        (clk),
-    .enable     (read_enable || write_state),
+    .clk        (state_high_clk),
+    .enable     (state_enable),
     .write      (write_state),
     .address    (address),
     .write_data (write_word[191:128]),
@@ -82,8 +120,8 @@ module bank (
   );
 
   sram_256x128 accumulator (
-    .clk        (clk),
-    .enable     (read_enable || write_accumulator),
+    .clk        (accumulator_clk),
+    .enable     (accumulator_enable),
     .write      (write_accumulator),
     .address    (address),
     .write_data (write_word[319:192]),

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module cdc (
+  input  logic         core_always_on_clk,
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         ahb_hclk,
@@ -44,7 +45,9 @@ module cdc (
   input  logic         core_status_overrun,
   input  logic   [9:0] core_status_slot,
   input  logic  [15:0] core_status_dropped,
-  input  logic  [15:0] core_status_walks
+  input  logic  [15:0] core_status_walks,
+  output logic         core_wake,
+  output logic         core_readback_open
 );
 
   // ==========================================================================
@@ -71,7 +74,7 @@ module cdc (
   );
 
   synchronizer fabric_reset_sync (
-    .clk      (core_clk),
+    .clk      (core_always_on_clk),
     .rst_n    (1'b1),
     .data_in  (ahb_hresetn),
     .data_out (fabric_seen_n)
@@ -153,7 +156,7 @@ module cdc (
   logic control_receive_clk;
 
   synchronizer control_request_sync (
-    .clk      (core_clk),
+    .clk      (core_always_on_clk),
     .rst_n    (core_half_n),
     .data_in  (control_request),
     .data_out (control_request_seen)
@@ -161,12 +164,20 @@ module cdc (
 
   assign control_arrived = core_half_n && (control_request_seen != control_acknowledge);
 
+  // The synchronizers and the acknowledge are always clocked, and a request
+  // that they hold opens the root gate for the edge that takes it.
+  always_ff @(posedge core_always_on_clk) begin
+    if (!core_half_n) begin
+      control_acknowledge <= 1'b0;
+    end else begin
+      control_acknowledge <= control_request_seen;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_half_n) begin
-      control_acknowledge   <= 1'b0;
       core_control_received <= 1'b0;
     end else begin
-      control_acknowledge   <= control_request_seen;
       core_control_received <= control_arrived;
     end
   end
@@ -246,7 +257,7 @@ module cdc (
   logic core_readback_clk;
 
   synchronizer readback_request_sync (
-    .clk      (core_clk),
+    .clk      (core_always_on_clk),
     .rst_n    (core_half_n),
     .data_in  (readback_request),
     .data_out (readback_request_seen)
@@ -256,14 +267,20 @@ module cdc (
 
   // The answer toggles only for a request still open on this side, so an
   // operation that was in flight across a reset sends nothing.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_always_on_clk) begin
     if (!core_half_n) begin
       readback_request_last <= 1'b0;
+    end else begin
+      readback_request_last <= readback_request_seen;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_half_n) begin
       core_readback_pending <= 1'b0;
       readback_outstanding  <= 1'b0;
       readback_response     <= 1'b0;
     end else begin
-      readback_request_last <= readback_request_seen;
       if (readback_new) begin
         core_readback_pending <= 1'b1;
         readback_outstanding  <= 1'b1;
@@ -279,6 +296,8 @@ module cdc (
     end
   end
 
+  assign core_readback_open = core_readback_pending || readback_outstanding;
+
   clock_gate core_readback_gate (
     .clk         (core_clk),
     .enable      (readback_new),
@@ -289,6 +308,16 @@ module cdc (
   always_ff @(posedge core_readback_clk) begin
     core_readback_entry <= readback_entry;
   end
+
+  // ==========================================================================
+  // Root gate wake
+  // ==========================================================================
+
+  // Only second synchronizer stages and core-side state form the wake term,
+  // since a first stage may still be resolving when the gate's latch closes.
+  assign core_wake = !core_half_n
+                     || (control_request_seen != control_acknowledge)
+                     || (readback_request_seen != readback_request_last);
 
   // ==========================================================================
   // Status, core to fabric
@@ -312,7 +341,7 @@ module cdc (
                        core_status_overrun, core_status_clearing, core_status_busy};
 
   synchronizer status_acknowledge_sync (
-    .clk      (core_clk),
+    .clk      (core_always_on_clk),
     .rst_n    (core_half_n),
     .data_in  (status_acknowledge),
     .data_out (status_acknowledge_seen)
@@ -322,9 +351,11 @@ module cdc (
   // The change is registered a cycle late, which the open request covers.
   // Reset marks it changed, so the first word after either reset is sent
   // whatever the launch register holds.
+  // The launch side is always clocked, so a word that changed before the
+  // root gate closed is still sent, and the handshake never holds it open.
   logic status_changed;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_always_on_clk) begin
     if (!core_half_n) begin
       status_changed <= 1'b1;
     end else begin
@@ -334,7 +365,7 @@ module cdc (
 
   assign status_send = (status_request == status_acknowledge_seen) && status_changed;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_always_on_clk) begin
     if (!core_half_n) begin
       status_request <= 1'b0;
     end else if (status_send) begin
@@ -343,7 +374,7 @@ module cdc (
   end
 
   clock_gate status_sent_gate (
-    .clk         (core_clk),
+    .clk         (core_always_on_clk),
     .enable      (status_send),
     .test_enable (scan_en),
     .gated_clk   (status_sent_clk)

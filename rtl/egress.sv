@@ -17,7 +17,9 @@ module egress (
   output logic         egress_tvalid,
   input  logic         egress_tready,
   output logic [255:0] egress_tdata,
-  output logic         egress_tlast
+  output logic         egress_tlast,
+
+  output logic         holding
 );
 
   localparam int DEPTH = 7;
@@ -179,6 +181,9 @@ module egress (
       port_last  <= stored_any && stored_last;
     end
   end
+
+  // A word reserved, stored or on the port
+  assign holding = (credits != 4'd8) || port_valid;
 
   assign egress_tvalid = port_valid && rst_n;
   assign egress_tdata  = {12'd0, head_word};

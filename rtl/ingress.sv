@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module ingress (
+  input  logic         always_on_clk,
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -20,6 +21,7 @@ module ingress (
   output logic   [9:0] estimate_entry,
   output logic   [9:0] estimate_tag,
   output logic         holding,
+  output logic         occupied,
   output logic         drop
 );
 
@@ -48,7 +50,9 @@ module ingress (
   assign pop             = pop_stale || pop_load;
   assign count_after_pop = count - {1'b0, pop};
 
-  always_ff @(posedge clk) begin
+  // The acceptance logic and the skid buffer are always clocked, so a beat
+  // is taken while the root gate is closed and opens it.
+  always_ff @(posedge always_on_clk) begin
     if (!rst_n) begin
       ready_register <= 1'b0;
       count          <= 2'd0;
@@ -82,7 +86,7 @@ module ingress (
     logic [212:0] entry_data;
 
     clock_gate skid_gate (
-      .clk         (clk),
+      .clk         (always_on_clk),
       .enable      (accept && (write_pointer == 1'(e))),
       .test_enable (scan_en),
       .gated_clk   (skid_clk[e])
@@ -138,6 +142,7 @@ module ingress (
     end
   end
 
-  assign holding = estimate_valid || (count != 2'd0);
+  assign occupied = (count != 2'd0);
+  assign holding  = estimate_valid || occupied;
 
 endmodule

@@ -6,6 +6,7 @@ module sequencer #(
   parameter int OPERATION_CYCLES = 2,
   parameter int SLOTS            = 6
 ) (
+  input  logic                  always_on_clk,
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -33,6 +34,8 @@ module sequencer #(
   input  logic                  egress_credit,
 
   output logic                  phase_writeback,
+  output logic                  strobe_captured,
+  output logic                  readback_ready,
 
   output logic                  issue_valid,
   output logic                  issue_candidate,
@@ -69,7 +72,9 @@ module sequencer #(
   logic [PHASE_BITS-1:0] phase;
   logic                  phase_issue;
 
-  always_ff @(posedge clk) begin
+  // The phase steps in every cycle, also while the root gate is closed, so
+  // that operations keep their cycles across an idle stretch of any length.
+  always_ff @(posedge always_on_clk) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (phase == PHASE_BITS'(OPERATION_CYCLES - 1)) begin
@@ -86,9 +91,7 @@ module sequencer #(
   // Strobe capture
   // --------------------------------------------------------------------------
 
-  logic strobe_captured;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge always_on_clk) begin
     if (!rst_n) begin
       strobe_captured <= 1'b0;
     end else begin
@@ -108,7 +111,6 @@ module sequencer #(
   logic       enable_shadow;
   logic [3:0] k_shadow;
 
-  logic readback_ready;
   logic readback_select;
 
   // The slot table changes only at the end of an issue cycle, so the

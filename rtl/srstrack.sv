@@ -47,6 +47,31 @@ module srstrack #(
   assign scan_out = 16'd0;
 
   // --------------------------------------------------------------------------
+  // Core clock branches
+  // --------------------------------------------------------------------------
+
+  // The root gate stops the core tree while the block is quiet. The
+  // always-on branch starts with a twin gate, held open, so that both
+  // branches begin with the same cell and can be balanced.
+  logic core_clock_enable;
+  logic core_gated_clk;
+  logic core_always_on_clk;
+
+  clock_gate core_clock_gate (
+    .clk         (core_clk),
+    .enable      (core_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (core_gated_clk)
+  );
+
+  clock_gate always_on_gate (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (core_always_on_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Ingress
   // --------------------------------------------------------------------------
 
@@ -58,10 +83,12 @@ module srstrack #(
   logic   [9:0] estimate_entry;
   logic   [9:0] estimate_tag;
   logic         ingress_holding;
+  logic         ingress_occupied;
   logic         ingress_drop;
 
   ingress ingress (
-    .clk              (core_clk),
+    .always_on_clk    (core_always_on_clk),
+    .clk              (core_gated_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .ingress_tvalid   (ingress_tvalid),
@@ -75,6 +102,7 @@ module srstrack #(
     .estimate_entry   (estimate_entry),
     .estimate_tag     (estimate_tag),
     .holding          (ingress_holding),
+    .occupied         (ingress_occupied),
     .drop             (ingress_drop)
   );
 
@@ -95,6 +123,8 @@ module srstrack #(
   logic                  any_in_flight;
   logic                  egress_credit;
   logic                  phase_writeback;
+  logic                  strobe_captured;
+  logic                  readback_ready;
   logic                  issue_valid;
   logic                  issue_candidate;
   logic                  table_shift;
@@ -118,7 +148,8 @@ module srstrack #(
     .OPERATION_CYCLES (OPERATION_CYCLES),
     .SLOTS            (SLOTS)
   ) sequencer (
-    .clk                   (core_clk),
+    .always_on_clk         (core_always_on_clk),
+    .clk                   (core_gated_clk),
     .rst_n                 (core_rst_n),
     .slot_strobe           (slot_strobe),
     .control_received      (control_received),
@@ -139,6 +170,8 @@ module srstrack #(
     .any_in_flight         (any_in_flight),
     .egress_credit         (egress_credit),
     .phase_writeback       (phase_writeback),
+    .strobe_captured       (strobe_captured),
+    .readback_ready        (readback_ready),
     .issue_valid           (issue_valid),
     .issue_candidate       (issue_candidate),
     .table_shift           (table_shift),
@@ -181,7 +214,7 @@ module srstrack #(
   scoreboard #(
     .SLOTS (SLOTS)
   ) scoreboard (
-    .clk             (core_clk),
+    .clk             (core_gated_clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .phase_writeback (phase_writeback),
@@ -231,7 +264,7 @@ module srstrack #(
   estimate_buffer #(
     .SLOTS (SLOTS)
   ) estimate_buffer (
-    .clk                   (core_clk),
+    .clk                   (core_gated_clk),
     .scan_en               (scan_en),
     .issue_index           (issue_index),
     .estimate_load         (record_estimate_load),
@@ -262,10 +295,11 @@ module srstrack #(
   logic   [7:0] write_row_next;
   logic [319:0] write_word_next;
   logic [319:0] capture [4];
+  logic   [3:0] bank_writing;
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     bank bank (
-      .clk                    (core_clk),
+      .clk                    (core_gated_clk),
       .rst_n                  (core_rst_n),
       .scan_en                (scan_en),
       .read_enable            (read_bank[b]),
@@ -274,7 +308,8 @@ module srstrack #(
       .write_accumulator_next (write_accumulator_next[b]),
       .write_row_next         (write_row_next),
       .write_word_next        (write_word_next),
-      .capture                (capture[b])
+      .capture                (capture[b]),
+      .writing                (bank_writing[b])
     );
   end
 
@@ -316,7 +351,7 @@ module srstrack #(
     .LANES (LANES),
     .SLOTS (SLOTS)
   ) crossbar (
-    .clk                    (core_clk),
+    .clk                    (core_gated_clk),
     .rst_n                  (core_rst_n),
     .scan_en                (scan_en),
     .read_bank              (read_bank),
@@ -381,7 +416,7 @@ module srstrack #(
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     lane lane (
-      .clk         (core_clk),
+      .clk         (core_gated_clk),
       .in_valid    (lane_valid[l]),
       .in_advance  (lane_advance[l]),
       .in_old      (lane_old[l*24 +: 24]),
@@ -399,7 +434,7 @@ module srstrack #(
   accumulator #(
     .LANES (LANES)
   ) accumulator (
-    .clk         (core_clk),
+    .clk         (core_gated_clk),
     .rst_n       (core_rst_n),
     .in_valid    (accumulator_valid),
     .in_sound    (accumulator_sound),
@@ -418,7 +453,7 @@ module srstrack #(
   );
 
   coefficient coefficient (
-    .clk       (core_clk),
+    .clk       (core_gated_clk),
     .rst_n     (core_rst_n),
     .in_valid  (coefficient_valid),
     .in_ri     (accumulator_ri),
@@ -432,8 +467,10 @@ module srstrack #(
   // Egress
   // --------------------------------------------------------------------------
 
+  logic egress_holding;
+
   egress egress (
-    .clk           (core_clk),
+    .clk           (core_gated_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .issue_walk    (issue_walk),
@@ -444,7 +481,8 @@ module srstrack #(
     .egress_tvalid (egress_tvalid),
     .egress_tready (egress_tready),
     .egress_tdata  (egress_tdata),
-    .egress_tlast  (egress_tlast)
+    .egress_tlast  (egress_tlast),
+    .holding       (egress_holding)
   );
 
   // --------------------------------------------------------------------------
@@ -503,8 +541,12 @@ module srstrack #(
     .status_walks          (fabric_status_walks)
   );
 
+  logic core_wake;
+  logic core_readback_open;
+
   cdc cdc (
-    .core_clk                   (core_clk),
+    .core_always_on_clk         (core_always_on_clk),
+    .core_clk                   (core_gated_clk),
     .core_rst_n                 (core_rst_n),
     .ahb_hclk                   (ahb_hclk),
     .ahb_hresetn                (ahb_hresetn),
@@ -541,7 +583,31 @@ module srstrack #(
     .core_status_overrun        (status_overrun),
     .core_status_slot           (slot_counter),
     .core_status_dropped        (status_dropped),
-    .core_status_walks          (status_walks)
+    .core_status_walks          (status_walks),
+    .core_wake                  (core_wake),
+    .core_readback_open         (core_readback_open)
+  );
+
+  // --------------------------------------------------------------------------
+  // Root gate enable
+  // --------------------------------------------------------------------------
+
+  clock_control clock_control (
+    .clk              (core_always_on_clk),
+    .rst_n            (core_rst_n),
+    .skid_occupied    (ingress_occupied),
+    .skid_dropped     (ingress_drop),
+    .strobe_captured  (strobe_captured),
+    .crossing_wake    (core_wake),
+    .sequencer_busy   (status_busy),
+    .readback_ready   (readback_ready),
+    .any_in_flight    (any_in_flight),
+    .estimate_valid   (estimate_valid),
+    .bank_writing     (bank_writing != 4'd0),
+    .egress_holding   (egress_holding),
+    .control_received (control_received),
+    .readback_open    (core_readback_open),
+    .enable           (core_clock_enable)
   );
 
 endmodule
