@@ -146,8 +146,7 @@ model:
 # the test command of the README, which CI runs
 TEST_STEPS := unit bench mutants coverage xcheck bench-two-lanes place check-floorplan gated-share scan-check \
               early cts check-clock-tree route finish route-check vt-mix eco eco-vt-mix eco-gated-share \
-              sram-gate-rtl sram-gate-synth sram-gate sram-gate-arrivals sram-gate-frozen-check \
-              sram-gate-equivalence sram-clock-edges picture
+              eco-clock-tree equivalence sram-clock-edges picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -175,7 +174,9 @@ ASAP7_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_OUT      := $(OUT)/scan
 SCAN_NETLIST  ?= $(OUT)/placed.v
 SCAN_DEF      ?= $(OUT)/placed.def
-OWN_MODELS    := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+OWN_MODELS    := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+                 tests/models/ICGx5_ASAP7_75t_L.sv tests/models/ICGx5_ASAP7_75t_SL.sv
+OWN_CELLS     := ICGx2_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL
 
 # Lengths and inversions come from the DEF and the shift runs on the
 # netlist, so a netlist that differs from its layout fails.
@@ -183,7 +184,7 @@ scan-check: place
 	@mkdir -p $(SCAN_OUT)
 	python3 tests/scan/chains.py $(SCAN_DEF) $(SCAN_OUT)/chains.txt
 	python3 tests/scan/cells.py $(SCAN_NETLIST) $(SCAN_OUT)/cells.v \
-	  $(wildcard $(ASAP7_MODELS)/asap7sc7p5t_*.v) --own ICGx2_ASAP7_75t_L
+	  $(wildcard $(ASAP7_MODELS)/asap7sc7p5t_*.v) $(OWN_CELLS:%=--own %)
 	@status=0; \
 	$(call CHECK_SIM_NETLIST,scan_tb) $(wildcard $(ASAP7_MODELS)/asap7sc7p5t_*.v) $(ASAP7_MODELS)/empty.v \
 	  $(SCAN_OUT)/cells.v $(OWN_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv \
@@ -317,29 +318,25 @@ gated-share: $(OUT)/placed.odb
 
 .PHONY: signoff
 
-# Every level from a clean build to GDS, the Vt-swap ECO and the SRAM clock
-# gate ECO, the whole sign-off of the layout before and after each ECO, and
-# the project's own checks of the targets that sign-off does not measure.
+# Every level from a clean build to GDS, the Vt-swap ECO and the hand-off
+# set, the whole sign-off of the layout before and after the ECO, and the
+# project's own checks of the targets that sign-off does not measure.
 # Runs outside CI.
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
               equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing \
-              sram-gate-equivalence sram-clock-edges sram-clock-edges-netlist sram-gate-scan sram-gate-idle-power \
-              sram-gate-arrivals sram-gate-clock-tree sram-gate-frozen-check sram-gate-hold sram-gate-vt-mix \
-              sram-gate-gated-share
+              sram-clock-edges sram-clock-edges-netlist sram-gate-scan
 
-# SIGNOFF_FLAGS=--release runs the three configurations against the
-# release bars, the release-only faults included.
+# SIGNOFF_FLAGS=--release runs both configurations against the release
+# bars, the release-only faults included.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(OUT)
-	$(MAKE) gds eco sram-gate-rtl sram-gate-synth sram-gate handoff
+	$(MAKE) gds eco handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(LEVEL)_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_eco -j $(THREADS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(LEVEL)_sram_gate.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_sram_gate \
-	  -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -351,21 +348,11 @@ power-sources: $(FINAL)/$(LEVEL).def
 # Idle power, hand-off views and the Vt-swap ECO
 # ----------------------------------------------------------------------------
 
-# Release 1.1 puts SRAM clock gates into the layout after the Vt-swap ECO,
-# as an ECO of its own. The patched RTL, its synthesis and the ECO's layout
-# stand apart from the release 1.0 build, which make still rebuilds
-# unchanged.
-SRAM_GATE_OUT    := $(OUT)/sram_gate
-SRAM_GATE_RTL    := $(SRAM_GATE_OUT)/rtl
-SRAM_GATE_DESIGN := $(SRAM_GATE_OUT)/design.json
-SRAM_GATE_SYNTH  := $(SRAM_GATE_OUT)/synth/$(LEVEL).v
-SRAM_GATE_LAYOUT := $(SRAM_GATE_OUT)/layout
-
-# The layout of release 1.1 is the one handed off, so the views are taken
-# from it. Release 1.0's idle power stays on the layout after the Vt swap.
-HANDOFF      := $(SRAM_GATE_LAYOUT)
-IDLE_NETLIST ?= $(OUT)/eco/$(LEVEL).v
-IDLE_SPEF    ?= $(OUT)/eco/$(LEVEL).ss.spef
+# The layout after the Vt-swap ECO is the one handed off, so the views and
+# the idle power are taken from it.
+HANDOFF      := $(OUT)/eco
+IDLE_NETLIST ?= $(HANDOFF)/$(LEVEL).v
+IDLE_SPEF    ?= $(HANDOFF)/$(LEVEL).ss.spef
 VIEWS_SOURCE ?= $(HANDOFF)/$(LEVEL).odb
 
 include mk/idle.mk
@@ -374,6 +361,4 @@ include mk/eco.mk
 include mk/handoff.mk
 include mk/units.mk
 
-include mk/sram_gate_rtl.mk
-include mk/sram_gate.mk
 include mk/sram_gate_checks.mk

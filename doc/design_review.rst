@@ -229,3 +229,52 @@ close:
   gate fed from the trunk that the ECO uses (row 31).
 - Insertion stays under 380 ps.
 - Drop, Vt mix, leakage and the gated share of flip-flops barely move.
+
+4. Release 2.0 review
+=====================
+
+The root clock gate of release 2.0 (specification, section 11) was reviewed
+once before design work, from the requirements, the specification and the
+project as built. Four faults were shown, and the specification carries each
+fix. The table below numbers them on from section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - A lone beat accepted while the gate is closed opens it for one edge, at which the beat moves from the skid buffer into the ingress register. A quiet flag registered from the state before that edge closes the gate again with the estimate held. A strobe then finds the estimate still to be applied and the walk ends about 14 cycles late (about 2,093 cycles), a read-back of that entry returns it without the sounding, and a stale beat's drop is never counted
+     - high
+     - Every wake term (skid beat, stale drop, captured strobe, fabric request at the second synchronizer stage) is also a term of quiet, so the quiet count restarts at the wake edge and the gate stays open (specification, section 11.2)
+     - make root-gate-wake (one estimate, an estimate then a read-back of its entry, one stale beat, each after at least 20 idle cycles, in lockstep with the gate held open)
+   * - 33
+     - The sequencer's operation phase has no enable and steps every cycle. A gate closed for an odd number of edges leaves it inverted after wake, so every later issue, egress beat and TLAST moves by one cycle (up to three at two lanes), and the walk figure changes
+     - medium
+     - The phase counter is in the always-on set, and its decoded phases cross into the gated logic
+     - make root-gate-lockstep (every port in every cycle of all twelve bench runs against the gate held open, idle stretches of odd and even length)
+   * - 34
+     - ahb_hclk may stop for any time. A strobe changes the status word and the status request toggles, and with no acknowledge the handshake stays open, so a quiet condition that waits for closed handshakes never lets the gate close, and idle stays at about 4 mW
+     - medium
+     - The launch side of the status crossing is always-on, and the status handshake is not a term of quiet
+     - make root-gate-idle-edges (gate closed with ahb_hclk stopped across a walk), make idle-power
+   * - 35
+     - A wake term decoded from a synchronizer's first stage can still be metastable when the gate's latch closes (about 250 ps to resolve against about 600 ps at the second stage), and a runt pulse then reaches the whole gated tree
+     - medium
+     - Fabric wake terms are second-stage outputs compared with core-side state, and each first stage drives only its second stage (specification, section 11.2, the enable's fan-in)
+     - sign-off's crossings check (synchronizer structure), the specification's table of the enable's fan-in
+
+The review also worked the following cases through and found that they
+close: the power arithmetic (idle about 1.8 to 1.9 mW, within the 0.6 mW cell
+and 2.2 mW block targets); insertion at about 315 ps if the gate drives a
+buffer beside it; the enable's timing with about 355 ps once the gated sinks
+come later, and hold on the enable; the strobe, control word and read-back
+wakes once row 32's fix holds; egress back-pressure, which cannot meet a
+closed gate; resets and scan; the walk and ingress figures under continuous
+traffic. Paths between the branches lose about 30 ps of common-path credit at
+SS and 18 ps at FF, which was not shown to fail, and the skid-to-ingress bits
+are likely to need hold buffers.

@@ -347,6 +347,28 @@ output word. The capture register of the bank loads only in the cycle after
 a read, so that word is never used. No port, register, latency or rate of
 this document differs from release 1.0, and the reference model is the same.
 
+4.10 Core clock at idle
+-----------------------
+
+From release 2.0 the core clock is stopped inside the block, at the root of
+its tree, while the block is quiet: no walk, sweep or drain in progress, no
+operation in flight, no estimate held, no egress word held, no control word
+or read-back being taken, and none of the wake conditions below, for eight
+consecutive cycles. The following events open the clock for the next edge:
+
+- ``core_rst_n`` low, or the fabric reset seen on the core side,
+- a beat accepted on the ingress port, or a stale beat dropped,
+- a slot strobe,
+- a control write or a read-back start reaching the core side.
+
+The ingress handshake, the strobe input, the fabric requests and the status
+word to the fabric are served while the clock is stopped, so nothing is seen
+at the ports. No port, register, latency or rate of this document differs
+from release 1.1. The walk takes the same cycles, an estimate is taken and
+held off in the same cycles, and a read-back returns the same word. With
+``scan_en`` high the clock runs as in release 1.1. The chip must keep
+``core_clk`` running: the block stops its own tree, not the clock at the port.
+
 5. Registers
 ============
 

@@ -488,9 +488,10 @@ load. At least 90% of flip-flops stand behind clock gates.
 --------
 
 After the floorplan every flip-flop is replaced by its scan twin (SDFH). Sixteen
-chains are stitched by location after a first global placement. No chain
-crosses a clock domain, so no lockup latch is needed, and no chain ends on a
-synchronizer's first stage. The clock gates' test enable is ``scan_en``. Scan
+chains are stitched by location after a first global placement, and no chain
+ends on a synchronizer's first stage. Up to release 1.1 fifteen chains held
+the core_clk flip-flops and one the ahb_hclk flip-flops. Release 2.0 balances
+them (section 11.6). The clock gates' test enable is ``scan_en``. Scan
 shift runs both clocks at 200 MHz.
 
 8.4 Threshold voltages
@@ -547,6 +548,10 @@ as it was, so this mutant is caught.
 
 10. Release 1.1: SRAM clock gates
 =================================
+
+This section gives release 1.1 as it was built, at the commit that the README
+names. Its ECO script, patch and sign-off configuration left the main line
+with release 2.0 (section 11), whose RTL holds the SRAM clock gates itself.
 
 10.1 Change
 -----------
@@ -749,3 +754,258 @@ gives ``SIGNOFF PASS`` with the release bars for ``srstrack``,
 ``srstrack_eco`` and ``srstrack_sram_gate``, and every own check passes.
 The measured figures of that run stand in the README and in its run record
 (run r10).
+
+11. Release 2.0: core clock stopped at idle
+===========================================
+
+11.1 Change
+-----------
+
+Release 1.1 draws 4.02 mW at idle (run r10): 1.55 mW of SRAM leakage, 1.89
+mW in the clock network, 0.39 mW in the flip-flops and 0.18 mW in other
+cells. At idle no register group loads and no macro is clocked, but the
+tree's buffers, the clock pins of every clock gate and the ungated
+flip-flops still toggle at 1.41 GHz. Release 2.0 stops the core clock at the
+root of its tree while the block is quiet.
+
+The root clock gate, ``core_clock_gate`` (the ``clock_gate`` wrapper), stands
+at the clock entry in the middle of the south edge and clocks every core_clk
+register and macro except a small always-on set. The always-on set hangs on
+a second branch from the same root, headed by a twin gate,
+``always_on_gate``, whose enable is tied high. Both branches therefore start
+with the same cell and are balanced as one tree. The release 1.1 SRAM clock
+gates are part of the RTL (``sram_clock_gate`` in ``bank``), and main builds
+release 2.0 from synthesis, with the Vt-swap ECO on its routed database as in
+release 1.0.
+
+The always-on set is listed in the following table. Everything else on
+core_clk is gated.
+
+.. table::
+
+   ========================= ====================================================== ==========================
+   Unit                      Registers                                              Reason
+   ========================= ====================================================== ==========================
+   ``ingress``               ready register, skid count and pointers, stale-drop    a beat is taken while the
+                             flag, both skid entries and their clock gates          gate is closed
+   ``sequencer``             operation phase (``phase``)                            steps every cycle; issue
+                                                                                    and write-back are timed
+                                                                                    on it
+   ``sequencer``             strobe capture (``strobe_captured``)                   the strobe is taken while
+                                                                                    the gate is closed
+   ``cdc``                   every core-side synchronizer, ``control_acknowledge``, a fabric request is seen
+                             ``readback_request_last``                              while the gate is closed
+   ``cdc``                   ``status_changed``, ``status_request``,                a status word is sent and
+                             ``status_sent`` and its clock gate                     acknowledged while the
+                                                                                    gate is closed
+   ``clock_control``         quiet count and flag                                   drives the gate's enable
+   ========================= ====================================================== ==========================
+
+11.2 Enable
+-----------
+
+The enable of the root gate is
+
+``enable = !core_rst_n || wake || !settled``
+
+where ``wake`` is the OR of the wake terms and ``settled`` is a register of
+``clock_control`` that is set once the block has been quiet for eight
+consecutive cycles. The block is quiet in a cycle when no wake term holds and
+the gated logic holds no work. The terms are listed in the following table,
+with the register that each comes from.
+
+.. table::
+
+   ============================================ ======================================== ======= =======
+   Term                                         Source                                   Wake    Quiet
+   ============================================ ======================================== ======= =======
+   core reset                                   port ``core_rst_n``                      yes     no
+   core half of a crossing in reset             ``cdc`` fabric reset synchronizer,       yes     yes
+                                                second stage, with ``core_rst_n``
+   control word requested, not acknowledged     ``control_request_seen`` (second stage)  yes     yes
+                                                against ``control_acknowledge``
+   read-back requested, not taken               ``readback_request_seen`` (second        yes     yes
+                                                stage) against ``readback_request_last``
+   skid buffer holds a beat                     ``ingress`` skid count                   yes     yes
+   stale beat just dropped                      ``ingress`` drop flag                    yes     yes
+   strobe captured                              ``sequencer.strobe_captured``            yes     yes
+   sweep, drain or walk in progress             ``sequencer`` state                      no      yes
+   read-back waiting to issue                   ``sequencer.readback_ready``             no      yes
+   operation in flight                          ``scoreboard`` slot table                no      yes
+   estimate in the ingress register             ``ingress.estimate_valid``               no      yes
+   bank write pending                           ``bank`` write registers                 no      yes
+   word reserved, stored or on the egress port  ``egress`` credits and port register     no      yes
+   control word just received                   ``cdc.core_control_received``            no      yes
+   read-back open in the core                   ``cdc`` read-back pending and            no      yes
+                                                outstanding flags
+   not quiet for eight cycles                   ``clock_control.settled``                yes     .
+   ============================================ ======================================== ======= =======
+
+Every wake term is also a term of quiet. A wake term in one cycle opens the
+gate for the next edge, and at that edge ``settled`` is cleared, so the gate
+stays open for at least eight more cycles while the gated logic takes the
+work over. A lone beat moves from the skid buffer into the ingress register
+at the wake edge, and the ingress register then keeps the block awake. The
+status handshake is not a term of quiet, because ahb_hclk may stop for any
+time and its acknowledge would then never come. No wake term is taken from a
+synchronizer's first stage, which may still be resolving when the gate's
+latch closes, and every first stage drives only its second stage. core_rst_n
+comes from the port, so a synchronous reset reaches every register at its
+first edge. The test enable of both gates is ``scan_en``, so in shift the
+tree runs as in release 1.1.
+
+11.3 Registers while quiet
+--------------------------
+
+The gate may only close when no gated register or macro would change on the
+edges that it hides. Every core_clk register outside the always-on set was
+examined for a change with no work in progress. The result is given by group
+in the following table.
+
+.. table::
+
+   ============================================== =============================================== ==================
+   Registers                                      Change while quiet                              Treatment
+   ============================================== =============================================== ==================
+   operation phase                                steps every cycle                               always-on
+   strobe capture, skid buffer and acceptance     follow the ports                                always-on
+   synchronizers, acknowledge and request copies  follow the fabric                               always-on
+   status launch side                             follows the fabric's acknowledge                always-on
+   status counts (walks, dropped), overrun,       change only on a strobe, a drop, a walk or a    cannot change
+   slot counter, control shadow, load value       control word, each a wake or quiet term
+   sweep row, walk counter, issue index, slot     step only with a sweep, an issue or an          cannot change
+   table, read bank selects                       operation in flight
+   pipeline valid flags (crossbar, lanes,         load their predecessor, which is zero with no   cannot change
+   accumulator, coefficient)                      operation in flight
+   pipeline data registers                        load only under their valid flag or behind a    cannot change
+                                                  clock gate whose enable is such a flag
+   egress pointers, credits and port register     change only with a word reserved or stored      cannot change
+   bank write registers and macros                written only after a write-back; each macro     cannot change
+                                                  clocked only on access
+   read-back state in ``cdc`` and ``sequencer``   change only with a read-back open               cannot change
+   ============================================== =============================================== ==================
+
+No gated register is a timer, a free-running counter or a refresh. The
+lockstep check (section 11.7) compares every port in every cycle and the
+memories at the end of each run against a copy with the gate held open.
+
+11.4 Budgets
+------------
+
+The budgets of the change are collected in the table below. They are
+derived from the release 1.1 tree (insertion 273.8 ps at SS, run r10).
+
+.. table::
+
+   ============================================ ====================================================
+   Budget                                       Value
+   ============================================ ====================================================
+   insertion, every core_clk sink, SS           about 315 ps (the gate adds about 40 ps), at most
+                                                380 ps, if the gate drives a buffer beside it
+   skew over both branches, macro pins included at most 60 ps at SS and FF
+   enable path, SS                              about 355 ps from a register's clock to the gate's
+                                                latch, less uncertainty and setup
+   common-path credit lost between branches     about 30 ps at SS, 18 ps at FF
+   idle power, block with SRAMs                 about 1.85 to 2.0 mW
+   ============================================ ====================================================
+
+The root gate's clock pin is about 240 ps ahead of the registers at SS. A
+register that feeds the enable launches at about 270 ps and must reach the
+gate's latch before the next edge at about 740 ps, less 21 ps of uncertainty
+and the latch setup. The quiet flag and the wake terms are registers, and
+they meet in one OR level, so the path holds with margin even from the skid
+count at the west edge, about 120 um away. Hold on the enable is easy,
+because the gate is clocked early. Paths between the branches (skid buffer
+into the ingress register, strobe capture and phase into the sequencer,
+synchronizer outputs into the control shadow) see the two branches' full
+insertion, and the 213 skid-to-ingress bits may need hold buffers, which the
+flow's hold repair adds.
+
+With the gate closed, the standard cells draw their leakage (about 0.18 mW),
+the fabric tree, and the always-on branch with about 500 sinks behind a few
+buffers, mostly behind their own clock gates. Full-load power is unchanged
+within the root gate's own power, since the gate is open through a walk and
+through traffic.
+
+11.5 Hazards
+------------
+
+The hazards of the change and the way each is met are listed in the
+following table.
+
+.. table::
+
+   ================================================== =================================================
+   Hazard                                             Handling
+   ================================================== =================================================
+   a fabric request never seen with the gate closed   synchronizers always-on, a pending request opens
+                                                      the gate
+   a stopped ahb_hclk holds the block awake           status launch always-on, status handshake not a
+                                                      term of quiet
+   a one-cycle signal into the gated logic finds the  every wake term is a term of quiet, the gate
+   gate closed                                        stays open eight cycles after it
+   an odd number of hidden edges shifts the           phase always-on
+   operation phase
+   a runt pulse from a metastable wake term           wake terms from second synchronizer stages only
+   the twin gate or the always-on branch pruned       twin kept through synthesis and the clock tree
+   ================================================== =================================================
+
+11.6 Layout
+-----------
+
+Synthesis and the whole flow run at full size on the release 2.0 RTL, on the
+frozen outline of release 1.0. The Vt-swap ECO runs on the routed database
+as in release 1.0, and the hand-off set is taken from its layout.
+
+11.7 Verification
+-----------------
+
+The locked testbench passes unchanged on the RTL, the synthesized netlist and
+the final netlist. The own checks of the change stand outside the testbench
+and are listed in the following table.
+
+.. table::
+
+   ============================ ===============================================================
+   Check (make target)          What it shows
+   ============================ ===============================================================
+   root-gate-lockstep           every output port in every cycle of all twelve bench runs, and
+                                the memories at the end, equal to a copy with the root gate
+                                held open, with idle stretches of odd and even length
+   root-gate-idle-edges         no clock edge at any gated register or macro while the gate is
+                                closed, with ahb_hclk running and with it stopped across a walk
+   root-gate-wake               after at least 20 idle cycles: one estimate, an estimate then
+                                a read-back of its entry, a stale beat (DROPPED count), a
+                                strobe, a control write, a read-back, each reset alone and both
+                                together with the gate closed and in the cycle it closes, and
+                                an access in the first cycle after each
+   xcheck                       the gate's enable known after reset, in four states
+   scan-check                   shift through all sixteen chains over both branches
+   sram-clock-edges             macro clock edges only on access, in all twelve runs
+   ============================ ===============================================================
+
+11.8 Targets
+------------
+
+The targets of release 2.0 are measured on the layout after the Vt-swap ECO
+and are listed in the table below.
+
+.. table::
+
+   ================================================ ==================================================
+   Target                                           Limit
+   ================================================ ==================================================
+   standard-cell power at idle                      at most 0.6 mW
+   block power at idle, SRAMs included              at most 2.2 mW and at most 15% of full load
+   ports and memories against the gate held open    no difference in any cycle of any bench run
+   clock edges behind the closed gate               none at any register or macro, with ahb_hclk
+                                                    running and stopped
+   insertion and skew over both branches            at most 380 ps and 60 ps at SS and FF, routed,
+                                                    extracted
+   scan                                             sixteen chains over both branches, balanced
+   every target of release 1.1                      as in release 1.1
+   ================================================ ==================================================
+
+Release 2.0 is signed off when one ``make signoff`` from a clean checkout
+gives ``SIGNOFF PASS`` with the release bars for ``srstrack`` and
+``srstrack_eco``, and every own check passes.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# idle.mk  Idle power against full load on the final netlist
+# idle.mk  Idle power against full load on the hand-off netlist
 # ----------------------------------------------------------------------------
 
 include tools/idle.mk
@@ -9,6 +9,8 @@ include tools/idle.mk
 IDLE_OUT     ?= $(BUILD)/idle
 IDLE_NETLIST ?= $(FINAL)/$(LEVEL).v
 IDLE_LIMIT   ?= 0.15
+IDLE_CELLS_MW ?= 0.6
+IDLE_BLOCK_MW ?= 2.2
 IDLE_TEST    := +test=workload +seed=1
 
 # The flow extracts one set of wires for both corners, so the SS file
@@ -71,13 +73,15 @@ $(IDLE_WINDOWS:%=$(1)/%.power.json): $(1)/%.power.json: $(1)/%.pins.saif $(2) $(
 
 endef
 
-$(eval $(call idle_windows,$(IDLE_OUT),$(IDLE_NETLIST),$(IDLE_SPEF),ICGx2_ASAP7_75t_L,$(OWN_MODELS)))
+$(eval $(call idle_windows,$(IDLE_OUT),$(IDLE_NETLIST),$(IDLE_SPEF),$(OWN_CELLS),$(OWN_MODELS)))
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
-# standard-cell power at idle at most 15% of full load, TT, final SPEF
+# At idle, at TT on the hand-off layout's wires: standard cells at most
+# 0.6 mW and 15% of full load, the whole block at most 2.2 mW and 15%.
 idle-power: $(IDLE_WINDOWS:%=$(IDLE_OUT)/%.power.json)
 	python3 scripts/idle_power.py compare --windows $(IDLE_OUT)/windows.txt --limit $(IDLE_LIMIT) \
+	  --whole-block-limit $(IDLE_LIMIT) --cell-limit-mw $(IDLE_CELLS_MW) --block-limit-mw $(IDLE_BLOCK_MW) \
 	  $(IDLE_OUT)/load.power $(IDLE_OUT)/idle.power

@@ -2,21 +2,17 @@
 # sram_gate_checks.mk  Own checks of the SRAM clock gates
 # ----------------------------------------------------------------------------
 
-.PHONY: sram-clock-edges sram-clock-edges-netlist sram-gate-scan sram-gate-idle-power
+.PHONY: sram-clock-edges sram-clock-edges-netlist sram-gate-scan
 
-# The SRAM clock gate's model, like the release 1.0 gate's, stands in for
-# the kit's model of the cell in the RTL and the netlist.
-SRAM_CHECK_OUT     := $(SRAM_GATE_OUT)/checks
-SRAM_CHECK_NETLIST ?= $(SRAM_GATE_LAYOUT)/$(LEVEL).v
-SRAM_CHECK_SPEF    ?= $(SRAM_GATE_LAYOUT)/$(LEVEL).ss.spef
-SRAM_CHECK_GATES   := $(wildcard tests/models/ICG*.sv)
-SRAM_CHECK_CELLS   := ICGx2_ASAP7_75t_L $(basename $(notdir $(SRAM_CHECK_GATES)))
-SRAM_CHECK_MODELS  := $(OWN_MODELS) $(SRAM_CHECK_GATES)
+# The clock gates' models stand in for the kit's models of the cells in the
+# RTL and the netlist.
+SRAM_CHECK_OUT     := $(OUT)/sram_checks
+SRAM_CHECK_NETLIST ?= $(HANDOFF)/$(LEVEL).v
+SRAM_CHECK_CELLS   := $(OWN_CELLS)
+SRAM_CHECK_MODELS  := $(OWN_MODELS)
 SRAM_CHECK_KIT     := $(wildcard $(ASAP7_MODELS)/asap7sc7p5t_*.v) $(ASAP7_MODELS)/empty.v
 SRAM_CHECK_BENCH   := $(BENCH_FILES) tests/sram_gate/sram_clock_monitor.sv
-
-# read when a recipe runs, once the patched copy exists
-SRAM_CHECK_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SRAM_GATE_DESIGN)'))['files']))")
+SRAM_CHECK_FILES   := $(RTL)
 
 # ----------------------------------------------------------------------------
 # Clock edges against accesses
@@ -49,7 +45,7 @@ define sram_check_runs
 	done
 endef
 
-sram-clock-edges: $(SRAM_GATE_DESIGN)
+sram-clock-edges:
 	$(call sram_check_runs,$(SRAM_CHECK_OUT)/rtl,$(call CHECK_SIM,sram_clock_monitor) -I tests/sram_gate \
 	  $(SRAM_CHECK_MODELS) $(SRAM_CHECK_FILES) $(SRAM_CHECK_BENCH),$(SRAM_CHECK_RUNS))
 	python3 tests/sram_gate/edge_summary.py --require-idle --require-reset $(SRAM_CHECK_OUT)/rtl/*.log
@@ -77,17 +73,3 @@ sram-gate-scan: $(SRAM_CHECK_OUT)/cells.v
 	grep -E '^(macro|gen_bank|SRAM SCAN)' $(SRAM_CHECK_OUT)/scan.log || tail -n 25 $(SRAM_CHECK_OUT)/scan.log; \
 	grep -q '^SRAM SCAN PASS' $(SRAM_CHECK_OUT)/scan.log || status=1; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Idle power
-# ----------------------------------------------------------------------------
-
-# The rules of the release 1.0 check, on the ECO's layout. With the gates
-# the whole block at idle is held to the limit of the standard cells.
-SRAM_IDLE_OUT := $(SRAM_GATE_OUT)/idle
-
-$(eval $(call idle_windows,$(SRAM_IDLE_OUT),$(SRAM_CHECK_NETLIST),$(SRAM_CHECK_SPEF),$(SRAM_CHECK_CELLS),$(SRAM_CHECK_MODELS)))
-
-sram-gate-idle-power: $(IDLE_WINDOWS:%=$(SRAM_IDLE_OUT)/%.power.json)
-	python3 scripts/idle_power.py compare --windows $(SRAM_IDLE_OUT)/windows.txt --limit $(IDLE_LIMIT) \
-	  --whole-block-limit $(IDLE_LIMIT) $(SRAM_IDLE_OUT)/load.power $(SRAM_IDLE_OUT)/idle.power

@@ -102,18 +102,18 @@ def read_power(prefix, max_unannotated):
     if cells <= 0.0:
         raise CheckError(f"{prefix}.json: no standard-cell power")
     return {"cells": cells, "macros": macros, "total": total, "leakage": groups["Total"]["leakage"],
-            "pins": annotated, "unannotated": unannotated}
+            "clock": groups["Clock"]["total"], "sequential": groups["Sequential"]["total"],
+            "combinational": groups["Combinational"]["total"], "pins": annotated, "unannotated": unannotated}
 
 
 # ----------------------------------------------------------------------------
 # Ratio
 # ----------------------------------------------------------------------------
 
-# The limit applies to the standard cells. The SRAM views charge their
-# clock pin at every edge, enabled or not, so without the SRAM clock gates
-# the macros' figure does not follow their idle state and is shown beside
-# it only. With the gates in front of the macros the whole block can be
-# held to a limit of its own.
+# The ratio limit applies to the standard cells, and with the SRAM clock
+# gates in front of the macros the whole block is held to a ratio of its
+# own. Idle power may also be held to a bound in mW, for the cells and for
+# the whole block.
 def compare(args):
     spans = read_windows(args.windows)
     power = {"load": read_power(args.load, args.max_unannotated),
@@ -127,6 +127,12 @@ def compare(args):
               f"  {figures['total'] * 1e3:>8.3f}  {figures['leakage'] * 1e3:>10.3f}  {figures['pins']:>7}"
               f"  {figures['unannotated']:>11}")
 
+    print("window   clock tree mW  flip-flops mW  other cells mW  SRAMs mW")
+    for name in ("load", "idle"):
+        figures = power[name]
+        print(f"{name:<8} {figures['clock'] * 1e3:>13.3f}  {figures['sequential'] * 1e3:>13.3f}"
+              f"  {figures['combinational'] * 1e3:>14.3f}  {figures['macros'] * 1e3:>8.3f}")
+
     ratio = power["idle"]["cells"] / power["load"]["cells"]
     total_ratio = power["idle"]["total"] / power["load"]["total"]
     print(f"idle / load, standard cells  {ratio:.1%} (limit {args.limit:.0%})")
@@ -134,8 +140,19 @@ def compare(args):
         print(f"idle / load, with the SRAMs  {total_ratio:.1%}")
     else:
         print(f"idle / load, with the SRAMs  {total_ratio:.1%} (limit {args.whole_block_limit:.0%})")
+    idle_cells_mw = power["idle"]["cells"] * 1e3
+    idle_total_mw = power["idle"]["total"] * 1e3
+    if args.cell_limit_mw is not None:
+        print(f"idle, standard cells         {idle_cells_mw:.3f} mW (limit {args.cell_limit_mw} mW)")
+    if args.block_limit_mw is not None:
+        print(f"idle, with the SRAMs         {idle_total_mw:.3f} mW (limit {args.block_limit_mw} mW)")
     if ratio > args.limit:
         raise CheckError(f"idle power is {ratio:.1%} of full load, limit {args.limit:.0%}")
+    if args.cell_limit_mw is not None and idle_cells_mw > args.cell_limit_mw:
+        raise CheckError(f"idle power of the standard cells is {idle_cells_mw:.3f} mW, "
+                         f"limit {args.cell_limit_mw} mW")
+    if args.block_limit_mw is not None and idle_total_mw > args.block_limit_mw:
+        raise CheckError(f"whole-block idle power is {idle_total_mw:.3f} mW, limit {args.block_limit_mw} mW")
     if args.whole_block_limit is not None and total_ratio > args.whole_block_limit:
         raise CheckError(f"whole-block idle power is {total_ratio:.1%} of full load, "
                          f"limit {args.whole_block_limit:.0%}")
@@ -153,6 +170,8 @@ def main():
     compare_command.add_argument("--limit", type=float, default=0.15)
     compare_command.add_argument("--max-unannotated", type=float, default=0.01)
     compare_command.add_argument("--whole-block-limit", type=float, help="limit with the SRAMs, none by default")
+    compare_command.add_argument("--cell-limit-mw", type=float, help="bound on the cells' idle power, mW")
+    compare_command.add_argument("--block-limit-mw", type=float, help="bound on the whole block's idle power, mW")
     compare_command.add_argument("load", help="report prefix of the full-load window")
     compare_command.add_argument("idle", help="report prefix of the idle window")
     args = parser.parse_args()

@@ -39,6 +39,17 @@ max    = 1.690
 figure = "cell_leakage_mw"
 value  = "leakage_power_mw - 1.547"
 
+# Full-load power and macro power may not rise above release 1.0's (111.4
+# and 69.0 mW, run r09). The root gate is open through every walk and all
+# traffic, so full load changes only by the gate's own power.
+[[goal]]
+figure = "power_mw"
+max    = 111.4
+
+[[goal]]
+figure = "macro_power_mw"
+max    = 69.0
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -221,11 +232,13 @@ to_ns   = "load_end_ns"
 # Faults of the own checks
 # ----------------------------------------------------------------------------
 
-# Each check reads the copy's build as it stands, with the ECO named to
-# make with -o so that it is not redone. Idle power runs its workload and
-# power windows again on the damaged netlist, which takes some minutes. The
-# hand-off views come from the layout of release 1.1, so their faults stand
-# in that layout's configuration.
+# Each check reads the copy's build as it stands, with the ECO's DEF or the
+# views' stamp named to make with -o so that neither is redone. Views that
+# are not built yet are written once. Their work folder is made first,
+# since the stamp's rule, which -o skips, would make it. Idle power runs its
+# workload and power windows again on the damaged netlist, which takes some
+# minutes. The hand-off views come from the layout after the ECO, so their
+# faults stand here.
 
 [[fault]]
 name    = "rvt_shortfall"
@@ -254,3 +267,39 @@ build   = "make -f tests/faults/plant.mk plant-slow_clock_root PLANT_DB=build/sr
 command = "make eco-clock-tree -o build/srstrack/eco/srstrack.def THREADS=4"
 says    = "faults against 380.0 ps insertion"
 needs   = ["build/srstrack/eco/srstrack.odb", "build/srstrack/eco/srstrack.ss.spef", "build/srstrack/eco/srstrack.ff.spef"]
+
+[[fault]]
+name    = "dropped_abstract_pin"
+build   = "mkdir -p build/srstrack/views_work && make views -o build/srstrack/views_work/views.sha THREADS=4 && python3 tests/faults/drop_lef_pin.py build/srstrack/views/srstrack.lef 'ingress_tdata[0]'"
+command = "mkdir -p build/srstrack/views_work && make views-check -o build/srstrack/views_work/views.sha THREADS=4"
+says    = "srstrack.lef lacks 1 ports of the netlist"
+needs   = ["build/srstrack/views/*", "build/srstrack/eco/srstrack.odb", "build/srstrack/eco/srstrack.v",
+           "build/srstrack/eco/srstrack.ss.spef", "build/srstrack/eco/srstrack.ff.spef"]
+
+[[fault]]
+name    = "shifted_model_arc"
+build   = "python3 tests/faults/shift_lib_arc.py build/srstrack/handoff/srstrack.ss.lib ingress_tvalid setup_rising 50"
+command = "make handoff-timing -o build/srstrack/handoff/SHA256SUMS -o build/srstrack/views_work/srstrack.func.sdc THREADS=4"
+says    = "ingress_tvalid differs by -50.0 ps"
+needs   = ["build/srstrack/handoff/*", "build/srstrack/views_work/srstrack.func.sdc"]
+
+[[fault]]
+name    = "sram_gates_open_in_rtl"
+build   = "make -f tests/faults/plant_sram_gate.mk plant-open-sram-gates"
+command = "make sram-clock-edges THREADS=4"
+says    = "SRAM clock check failed"
+
+[[fault]]
+name    = "sram_gate_enables_tied_high"
+build   = "make -f tests/faults/plant_sram_gate.mk plant-tie-sram-enables"
+command = "make sram-clock-edges-netlist -o build/srstrack/eco/srstrack.def THREADS=4"
+says    = "SRAM clock check failed"
+needs   = ["build/srstrack/eco/srstrack.v", "build/srstrack/eco/srstrack.def"]
+
+[[fault]]
+name    = "sram_gate_test_enables_tied_low"
+build   = "make -f tests/faults/plant_sram_gate.mk plant-tie-sram-test-enables"
+command = "make sram-gate-scan -o build/srstrack/eco/srstrack.def THREADS=4"
+says    = "SRAM SCAN FAIL"
+needs   = ["build/srstrack/eco/srstrack.v", "build/srstrack/eco/srstrack.def"]
+

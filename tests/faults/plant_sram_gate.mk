@@ -3,20 +3,15 @@
 # ----------------------------------------------------------------------------
 
 BUILD   ?= build
-THREADS ?= 4
-
-SRAM_GATE_OUT     := $(BUILD)/srstrack/sram_gate
-SRAM_GATE_NETLIST := $(SRAM_GATE_OUT)/layout/srstrack.v
+NETLIST ?= $(BUILD)/srstrack/eco/srstrack.v
 
 .PHONY: plant-open-sram-gates plant-tie-sram-enables plant-tie-sram-test-enables
 
-# The fault edits the patched copy, so the copy is made first.
 plant-open-sram-gates:
-	$(MAKE) sram-gate-rtl BUILD=$(BUILD) THREADS=$(THREADS)
-	python3 tests/faults/open_sram_gates.py $(SRAM_GATE_OUT)/rtl
+	patch -p1 -F0 < tests/faults/open_sram_gates.patch
 
 plant-tie-sram-enables:
-	python3 tests/faults/tie_sram_gates.py $(SRAM_GATE_NETLIST) --pin ENA --level high
+	python3 tests/faults/tie_sram_gates.py $(NETLIST) --pin ENA --level high
 
 plant-tie-sram-test-enables:
-	python3 tests/faults/tie_sram_gates.py $(SRAM_GATE_NETLIST) --pin SE --level low
+	python3 tests/faults/tie_sram_gates.py $(NETLIST) --pin SE --level low
