@@ -146,7 +146,8 @@ model:
 # the test command of the README, which CI runs
 TEST_STEPS := unit bench mutants coverage xcheck bench-two-lanes place check-floorplan gated-share scan-check \
               early cts check-clock-tree route finish route-check vt-mix eco eco-vt-mix eco-gated-share \
-              eco-clock-tree equivalence sram-clock-edges picture
+              eco-clock-tree equivalence sram-clock-edges root-gate-lockstep root-gate-idle-edges root-gate-wake \
+              picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -324,7 +325,8 @@ gated-share: $(OUT)/placed.odb
 # Runs outside CI.
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
               equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing \
-              sram-clock-edges sram-clock-edges-netlist sram-gate-scan
+              sram-clock-edges sram-clock-edges-netlist sram-gate-scan root-gate-lockstep root-gate-idle-edges \
+              root-gate-wake
 
 # SIGNOFF_FLAGS=--release runs both configurations against the release
 # bars, the release-only faults included.
@@ -362,3 +364,4 @@ include mk/handoff.mk
 include mk/units.mk
 
 include mk/sram_gate_checks.mk
+include mk/root_gate_checks.mk

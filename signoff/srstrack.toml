@@ -287,3 +287,29 @@ name    = "missing_hold_figure"
 build   = "sed -i '/^hold_wns_ff_ps/d' build/srstrack/finish.rpt"
 command = "make route-check -o build/srstrack/final/srstrack.def THREADS=4"
 says    = "FAIL: no figure hold_wns_ff_ps"
+
+# Faults of the root clock gate's checks (release 2.0)
+
+[[fault]]
+name    = "root_gate_held_open"
+patch   = "tests/faults/root_gate_held_open.patch"
+command = "make root-gate-idle-edges THREADS=4"
+says    = "edges at core_gated_clk with the gate closed"
+
+[[fault]]
+name    = "skid_wake_cut"
+patch   = "tests/faults/skid_wake_cut.patch"
+command = "make root-gate-lockstep THREADS=4"
+says    = "port mismatches"
+
+[[fault]]
+name    = "wake_not_quiet"
+patch   = "tests/faults/wake_not_quiet.patch"
+command = "make root-gate-wake THREADS=4"
+says    = "gate closing with the estimate still held"
+
+[[fault]]
+name    = "settled_without_reset"
+patch   = "tests/faults/settled_without_reset.patch"
+command = "make xcheck THREADS=4"
+says    = "core_clock_enable is x"

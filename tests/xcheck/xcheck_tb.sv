@@ -117,6 +117,9 @@ module xcheck_tb;
       if ($isunknown(egress_tvalid))  report("egress_tvalid", $sformatf("%b", egress_tvalid));
       if ($isunknown(egress_tlast))   report("egress_tlast", $sformatf("%b", egress_tlast));
       if ($isunknown(scan_out))       report("scan_out", $sformatf("%b", scan_out));
+
+      // An unknown root gate enable would clock the gated tree with X.
+      if ($isunknown(dut.core_clock_enable)) report("core_clock_enable", $sformatf("%b", dut.core_clock_enable));
     end
     if (!core_rst_n) core_edges_in_reset++;
   end
