@@ -546,6 +546,15 @@ rising. The interface document allows ahb_hclk to stop, and the run
 ``fabric_clock_stop`` stops it across eight walks that leave every other field
 as it was, so this mutant is caught.
 
+Release 2.0 adds two survivors of the testbench, both in the root gate's
+enable: ``clock_control``'s bank-write term inverted, and the control
+acknowledge held low in the crossing's wake term. Each keeps the root gate
+open for longer, which no port shows. Both are caught by ``make
+root-gate-idle-edges``, which fails a run whose gate never closes (seen with
+each mutant applied by hand to a copy). Sign-off's mutant check cannot run
+that bench, because it builds a copy of the design whose inner names differ
+from the RTL's, so a bench that probes the enable does not build there.
+
 10. Release 1.1: SRAM clock gates
 =================================
 
