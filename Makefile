@@ -156,12 +156,21 @@ test:
 # Figures
 # ----------------------------------------------------------------------------
 
-# doc/figures/placed.png and layout.png are made here and committed
-figures: $(OUT)/placed.odb $(FINAL)/$(LEVEL).def flow/lib/picture.tcl
+# The root gate picture of the final layout and its close-up of the clock
+# entry. Highlights are drawn only by the viewer's own window, so it runs
+# offscreen.
+$(OUT)/root_gate.png: $(FINAL)/$(LEVEL).def flow/lib/root_gate_picture.tcl
+	$(call logged,FLOW_SETUP=$(SETUP) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/lib/root_gate_picture.tcl,$(OUT)/root_gate_picture.log)
+
+# doc/figures/placed.png, layout.png, root_gate.png and root_gate_entry.png
+# are made here and committed
+figures: $(OUT)/placed.odb $(FINAL)/$(LEVEL).def $(OUT)/root_gate.png flow/lib/picture.tcl
 	FLOW_SETUP=$(SETUP) PICTURE_DEF=$(OUT)/placed.def PICTURE_PNG=doc/figures/placed.png PICTURE_WIDTH=560 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl > $(OUT)/figures.log 2>&1
 	FLOW_SETUP=$(SETUP) PICTURE_DEF=$(FINAL)/$(LEVEL).def PICTURE_PNG=doc/figures/layout.png PICTURE_WIDTH=560 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl >> $(OUT)/figures.log 2>&1
+	cp $(OUT)/root_gate.png $(OUT)/root_gate_entry.png doc/figures/
 
 # ----------------------------------------------------------------------------
 # Scan and reset checks

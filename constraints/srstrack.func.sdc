@@ -100,22 +100,21 @@ set_output_delay {*}$fabric -min 0   [get_ports {ahb_hreadyout ahb_hresp ahb_hrd
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 14 hold core_clk flops and chain 15 the ahb_hclk flops. The
-# ports carry no function in this mode but keep 40% of the period outside,
-# the share they get in shift mode, so that they stay timed in both modes.
-# scan_en counts from core_clk alone, which also bounds its crossing into
-# the ahb_hclk flops when the layout leaves it free.
+# Every chain starts on a core_clk flop. Chains 0 to 14 end on one too,
+# and chain 15 ends on the ahb_hclk flops. The ports carry no function in
+# this mode but keep 40% of the period outside, the share they get in shift
+# mode, so that they stay timed in both modes. scan_en counts from core_clk
+# alone, which also bounds its crossing into the ahb_hclk flops when the
+# layout leaves it free.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_scan_in  "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  if {$chain < 15} { lappend core_scan_out "scan_out\[$chain\]" }
 }
 
 set_input_delay  {*}$core   -max 284 [get_ports [concat scan_en $core_scan_in]]
 set_input_delay  {*}$core   -min 0   [get_ports [concat scan_en $core_scan_in]]
-set_input_delay  {*}$fabric -max 800 [get_ports {scan_in[15]}]
-set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[15]}]
 set_output_delay {*}$core   -max 284 [get_ports $core_scan_out]
 set_output_delay {*}$core   -min 0   [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max 800 [get_ports {scan_out[15]}]

@@ -98,20 +98,19 @@ set_output_delay {*}$fabric -min 0   [get_ports {ahb_hreadyout ahb_hresp ahb_hrd
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 14 hold core_clk flops and chain 15 the ahb_hclk flops. The
-# tester and the chip's pads and wires take 40% of the shift period on each
-# side (2.0 ns), which leaves 3.0 ns for a port, a buffer tree and one flop.
+# Every chain starts on a core_clk flop. Chains 0 to 14 end on one too,
+# and chain 15 ends on the ahb_hclk flops. The tester and the chip's pads
+# and wires take 40% of the shift period on each side (2.0 ns), which
+# leaves 3.0 ns for a port, a buffer tree and one flop.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_scan_in  "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  if {$chain < 15} { lappend core_scan_out "scan_out\[$chain\]" }
 }
 
 set_input_delay  {*}$core   -max 2000 [get_ports [concat scan_en $core_scan_in]]
 set_input_delay  {*}$core   -min 0    [get_ports [concat scan_en $core_scan_in]]
-set_input_delay  {*}$fabric -max 2000 [get_ports {scan_in[15]}]
-set_input_delay  {*}$fabric -min 0    [get_ports {scan_in[15]}]
 set_input_delay  {*}$fabric -max 2000 -add_delay [get_ports scan_en]
 set_input_delay  {*}$fabric -min 0    -add_delay [get_ports scan_en]
 set_output_delay {*}$core   -max 2000 [get_ports $core_scan_out]
@@ -123,9 +122,12 @@ set_output_delay {*}$fabric -min 0    [get_ports {scan_out[15]}]
 # Crossings between core_clk and ahb_hclk
 # ----------------------------------------------------------------------------
 
-# The two clocks stay asynchronous in shift mode, and no chain crosses
-# between them. Every functional crossing is bounded by one shift period,
-# and hold between the asynchronous clocks is not checked.
+# The two clocks stay asynchronous in shift mode. Every functional crossing
+# is bounded by one shift period, and hold between the clocks is not
+# checked. Chain 15 crosses once, from its last core_clk flop into its first
+# ahb_hclk flop. The tester pulses both clocks together, and the core tree
+# is the later one, so that crossing holds by the difference of the two
+# insertions, which the flow's scan crossing report gives.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 

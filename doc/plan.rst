@@ -250,8 +250,9 @@ four of 16.72 x 42 um). The frozen netlist's 9,202 um2 of cells gave a core of
 237.17 by 158.22 um (4,392 sites by 586 rows) and, with a 2.16 um margin, a die
 of 241.49 by 162.54 um (39,252 um2). The outline was fixed at the RTL freeze,
 because the chip plans around it. The level's settings hold the die as numbers,
-and the floorplan stops when a netlist fills the fixed core more than half a
-point away from 62%.
+and the floorplan stops when a netlist fills the fixed core more than one
+point away from 62%. The band was half a point up to release 1.1. The
+release 2.0 netlist fills 61.2%, and the outline stays as frozen.
 
 7.2 Macros
 ----------

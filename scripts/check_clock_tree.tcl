@@ -29,12 +29,52 @@ foreach row $rows {
     set verdict FAIL
     incr faults
   }
-  puts [format "%-10s %-4s %6d sinks  insertion %6.1f ps  skew %6.1f ps  %s" $clock $corner $count $late $skew $verdict]
+  puts [format "%-18s %-4s %6d sinks  insertion %6.1f ps  skew %6.1f ps  %s" $clock $corner $count $late $skew $verdict]
 }
-foreach clock {core_clk ahb_hclk} {
+foreach clock {core_clk ahb_hclk core_clk:gated core_clk:always_on} {
   if {[lsearch -index 0 $rows $clock] < 0} {
     puts "$clock reaches no sink"
     incr faults
+  }
+}
+
+# Every sink must be timed. An ICG whose enable is held high can pass no
+# clock edge in some timers, which leaves the always-on branch untimed.
+if {[llength $::untimed_sinks]} {
+  puts "[llength $::untimed_sinks] sinks have no clock arrival, first [lindex $::untimed_sinks 0]"
+  incr faults
+}
+
+# The registers that must stay clocked while the root gate is closed
+set branches [sink_branches]
+foreach pattern {clock_control.* sequencer.phase* sequencer.strobe_captured* ingress.count* ingress.drop*
+                 ingress.gen_skid*entry_data* cdc.*_sync.* cdc.control_acknowledge* cdc.status_sent*} {
+  set members [dict filter $branches key $pattern]
+  set gated [dict keys [dict filter $members value gated]]
+  if {![dict size $members]} {
+    puts "no clock sink matches $pattern"
+    incr faults
+  } elseif {[llength $gated]} {
+    puts "[llength $gated] sinks of $pattern are behind the root gate, first [lindex $gated 0]"
+    incr faults
+  }
+}
+
+# Each root gate drives one buffer beside it, and that buffer the branch.
+dict for {branch gates} [root_gates] {
+  foreach gate $gates {
+    set loads [lmap iterm [[output_net $gate] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    set buffer [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+      puts "root gate [$gate getName] drives [llength $loads] cells, not one buffer"
+      incr faults
+    } elseif {[distance $gate $buffer] > 3.0} {
+      puts [format "root gate %s stands %.1f um from its buffer" [$gate getName] [distance $gate $buffer]]
+      incr faults
+    }
   }
 }
 

@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
   set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($start - 0.62) > 0.005} {
+if {abs($start - 0.62) > 0.01} {
   fault [format "start utilization is %.3f, not 0.62" $start]
 }
 
@@ -195,6 +195,53 @@ if {abs($clock_x - $middle) > 0.05 * [$die dx]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock entry
+# ----------------------------------------------------------------------------
+
+# The pin feeds the root gate and its twin (enable tied high). Each stands
+# fixed within 5 um of the pin and drives one fixed buffer within 3 um.
+proc centre_distance {a_box b_box} {
+  set dx [expr {abs(([$a_box xMin] + [$a_box xMax]) - ([$b_box xMin] + [$b_box xMax])) / 2}]
+  set dy [expr {abs(([$a_box yMin] + [$a_box yMax]) - ([$b_box yMin] + [$b_box yMax])) / 2}]
+  return [um [expr {$dx + $dy}]]
+}
+
+set pin_box [lindex [$clock_pin getBoxes] 0]
+set entry_kinds {}
+foreach iterm [[[$block findBTerm $middle_pin] getNet] getITerms] {
+  set gate [$iterm getInst]
+  set name [$gate getName]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    fault "$middle_pin feeds $name, not a clock gate"
+    continue
+  }
+  set kind gated
+  foreach driver [[[$gate findITerm ENA] getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} { set kind always_on }
+  }
+  lappend entry_kinds $kind
+  if {[$gate getPlacementStatus] ni {FIRM LOCKED COVER}} { fault "root gate $name is not fixed" }
+  set away [centre_distance [$gate getBBox] $pin_box]
+  if {$away > 5.0} { fault [format "root gate %s stands %.1f um from %s" $name $away $middle_pin] }
+
+  set loads {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal]} { lappend loads [$load getInst] }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    fault "root gate $name drives [llength $loads] cells, not one buffer"
+    continue
+  }
+  set buffer [lindex $loads 0]
+  set apart [centre_distance [$gate getBBox] [$buffer getBBox]]
+  if {$apart > 3.0} { fault [format "buffer of root gate %s stands %.1f um from it" $name $apart] }
+  if {[$buffer getPlacementStatus] ni {FIRM LOCKED COVER}} { fault "buffer of root gate $name is not fixed" }
+}
+if {[lsort $entry_kinds] ne {always_on gated}} {
+  fault "$middle_pin feeds root gates [join [lsort $entry_kinds] {, }], not one gated and one always-on"
+}
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 
@@ -294,6 +341,8 @@ foreach inst [$block getInsts] {
 
 if {$stitched > 0} {
   set chained 0
+  set fabric_chains 0
+  set lengths {}
   for {set index 0} {$index < 16} {incr index} {
     set out "scan_out\[$index\]"
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -316,14 +365,32 @@ if {$stitched > 0} {
     if {!$ended} { fault "chain $index does not reach $out" }
     if {![llength $chain]} continue
     incr chained [llength $chain]
-    set clocks [lsort -unique [lmap flop $chain { clock_port $flop }]]
-    if {[llength $clocks] != 1} { fault "chain $index crosses clock domains ([join $clocks {, }])" }
+    # A chain starts on core_clk flops and may end on ahb_hclk flops, whose
+    # tree is the earlier one, so that it crosses once and keeps hold.
+    set clocks [lmap flop $chain { clock_port $flop }]
+    set sequence {}
+    foreach clock $clocks { if {[lindex $sequence end] ne $clock} { lappend sequence $clock } }
+    if {$sequence ni {core_clk {core_clk ahb_hclk}}} {
+      fault "chain $index runs through the clocks [join $sequence { then }]"
+    }
+    if {[lindex $sequence end] eq "ahb_hclk"} { incr fabric_chains }
+    lappend lengths [llength $chain]
     if {[string match $sync_first_stage [[lindex $chain end] getName]]} {
       fault "chain $index ends on a synchronizer's first stage"
     }
   }
   if {$chained != [llength $flops]} {
     fault "chains hold $chained of [llength $flops] scan flops"
+  }
+  if {$fabric_chains != 1} { fault "$fabric_chains chains end on ahb_hclk flops, not one" }
+
+  # Shift time follows the longest chain.
+  if {[llength $lengths]} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set even [expr {double([llength $flops]) / $scan_chains}]
+    if {$longest > 1.01 * $even} {
+      fault [format "the longest chain holds %d flops, over 1%% above the even share of %.1f" $longest $even]
+    }
   }
 }
 

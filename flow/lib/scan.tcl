@@ -52,27 +52,35 @@ proc centre {inst} {
 }
 
 # Units of a domain (a flop, or a synchronizer's two stages together) are
-# cut into vertical strips of equal flop count. Each chain climbs the west
-# half of its strip and comes down the east half, so that both of its ends
-# lie near the south edge and its ports.
-proc order_chains {units count} {
+# cut into vertical strips, west to east, whose flop counts follow the
+# shares given. Each chain climbs the west half of its strip and comes down
+# the east half, so that both of its ends lie near the south edge and its
+# ports.
+proc order_chains {units shares} {
   set total 0
   foreach unit $units { incr total [llength $unit] }
   set placed {}
   foreach unit $units { lappend placed [list {*}[centre [lindex $unit 0]] $unit] }
   set placed [lsort -integer -index 0 $placed]
 
+  set whole [tcl::mathop::+ 0.0 {*}$shares]
+  set bounds {}
+  set sum 0.0
+  foreach share [lrange $shares 0 end-1] {
+    set sum [expr {$sum + $share}]
+    lappend bounds [expr {$sum / $whole * $total}]
+  }
+
   set chains {}
   set strip {}
   set size 0
-  set chain 0
   foreach entry $placed {
     lappend strip $entry
     incr size [llength [lindex $entry 2]]
-    if {$chain < $count - 1 && $size >= ($chain + 1) * double($total) / $count} {
+    if {[llength $bounds] && $size >= [lindex $bounds 0]} {
       lappend chains $strip
       set strip {}
-      incr chain
+      set bounds [lrange $bounds 1 end]
     }
   }
   lappend chains $strip

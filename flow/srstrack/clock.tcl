@@ -33,6 +33,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set root_buffer   BUFx16f_ASAP7_75t_L
 set tree_skew     40
 
+# The SRAM clock gates keep the ICGx5 of the RTL. The cell list leaves
+# ICGx5 out for repair, and the tree took them down to ICGx2.
+foreach inst [$block getInsts] {
+  if {[string match ICGx5* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
+
 # The SRAM clock pins stay on the tree as sinks. The tree builder balances
 # them with the flops, where they land inside the flops' spread at both
 # corners, so they are not taken off and hung on a leaf afterwards.
@@ -71,6 +77,8 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 write_clock_figures [clock_tree_figures {ss ff}] $build_dir/cts_clocks.rpt
+write_root_gate_report $build_dir/cts_root_gate.rpt ss {ff ss}
+write_scan_crossing $build_dir/cts_scan_crossing.rpt {ss ff}
 
 set cell_area 0.0
 foreach inst [$block getInsts] {

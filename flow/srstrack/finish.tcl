@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] ../lib/stage.tcl]
 source [file join [file dirname [info script]] ../lib/corners.tcl]
+source [file join [file dirname [info script]] ../lib/clocks.tcl]
 
 set ::clock_tree_built 1
 load_corner_stage routed
@@ -72,3 +73,7 @@ foreach corner {ss ff} {
   puts $report [format "%-20s %10.1f" hold_wns_${corner}_ps  [worst_slack -min -scene $corner]]
 }
 close $report
+
+write_clock_figures [clock_tree_figures {ss ff}] $build_dir/finish_clocks.rpt
+write_root_gate_report $build_dir/finish_root_gate.rpt ss {ff ss}
+write_scan_crossing $build_dir/finish_scan_crossing.rpt {ss ff}

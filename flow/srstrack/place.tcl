@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] ../lib/stage.tcl]
 source [file join [file dirname [info script]] ../lib/scan.tcl]
 source [file join [file dirname [info script]] ../lib/vt.tcl]
+source [file join [file dirname [info script]] ../lib/clocks.tcl]
 
 load_stage floorplan
 set block [block]
@@ -49,6 +50,25 @@ foreach inst [$block getInsts] {
 }
 puts "unit regions: $members cells"
 
+# Clock entry region
+set region [odb::dbRegion_create $block region_clock_entry]
+$region setRegionType INCLUSIVE
+lassign [lmap value $entry_region { expr {round($value * $dbu)} }] lx ly ux uy
+odb::dbBox_create $region $lx $ly $ux $uy
+set entry_group [odb::dbGroup_create $region region_clock_entry]
+
+set root_gate [lindex [dict get [root_gates] gated] 0]
+set entry_cells [fanin_registers [$root_gate findITerm ENA]]
+lappend entry_cells {*}$::fanin_logic
+foreach inst [$block getInsts] {
+  if {[string match $entry_members [$inst getName]]} { lappend entry_cells $inst }
+}
+foreach inst [lsort -unique $entry_cells] {
+  if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+  $entry_group addInst $inst
+}
+puts "clock entry region: [llength [lsort -unique $entry_cells]] cells"
+
 # ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
@@ -81,10 +101,43 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $unit
 }
 
-# The last chains hold the ahb_hclk flops, the others the core_clk flops.
-set core_chains [expr {$scan_chains - $scan_ahb_chains}]
-set chains [concat [order_chains [dict get $domains core_clk] $core_chains] \
-                   [order_chains [dict get $domains ahb_hclk] $scan_ahb_chains]]
+# Every chain gets an even share of all flops. The ahb_hclk flops end the
+# last chain, behind the core_clk flops of the strip nearest to them. The
+# core part comes first because the core tree reaches its flops later than
+# the fabric tree, so that hold holds where the chain crosses without a
+# lockup latch.
+proc flop_count {units} {
+  set count 0
+  foreach unit $units { incr count [llength $unit] }
+  return $count
+}
+
+set core_units   [dict get $domains core_clk]
+set fabric_units [dict get $domains ahb_hclk]
+set core_flops   [flop_count $core_units]
+set share        [expr {double($core_flops + [flop_count $fabric_units]) / $scan_chains}]
+set mixed_part  [expr {$share - [flop_count $fabric_units]}]
+if {$mixed_part < 1} { error "the ahb_hclk flops alone fill more than a chain" }
+
+# The mixed strip sits where the median ahb_hclk flop stands in x.
+set fabric_x [lsort -integer [lmap unit $fabric_units { lindex [centre [lindex $unit 0]] 0 }]]
+set middle_x [lindex $fabric_x [expr {[llength $fabric_x] / 2}]]
+set west_flops 0
+foreach unit $core_units {
+  if {[lindex [centre [lindex $unit 0]] 0] < $middle_x} { incr west_flops [llength $unit] }
+}
+set mixed_index [expr {max(0, min($scan_chains - 1, round(($west_flops - $mixed_part / 2) / $share)))}]
+
+set shares {}
+for {set strip 0} {$strip < $scan_chains} {incr strip} {
+  lappend shares [expr {$strip == $mixed_index ? $mixed_part : $share}]
+}
+set strips [order_chains $core_units $shares]
+set chains [lreplace $strips $mixed_index $mixed_index]
+lappend chains [concat [lindex $strips $mixed_index] [lindex [order_chains $fabric_units {1}] 0]]
+puts [format "mixed chain: core strip %d of %d, %d core and %d fabric flops" $mixed_index $scan_chains \
+  [llength [lindex $strips $mixed_index]] [flop_count $fabric_units]]
+
 set index 0
 set lengths {}
 foreach flops $chains {

@@ -88,7 +88,8 @@ detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose
 # estimates foresee. Routed, such a leaf reached its SRAM up to 22 ps
 # before the earliest flop at SS, which put the skew at 64 ps. The leaves
 # of those SRAMs take the RVT twin, which has the same layout and needs no
-# new wires.
+# new wires. Only buffers are swapped, so the SRAM clock gates keep their
+# cells.
 set rules [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics {*}$rules -for_timing
 set earliest 1e9
@@ -109,6 +110,7 @@ dict for {pin late} $sram_arrivals {
   foreach iterm [[[$block findITerm $pin] getNet] getITerms] {
     if {![$iterm isOutputSignal]} continue
     set leaf [$iterm getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
     set twin [[ord::get_db] findMaster [regsub {_L$} [[$leaf getMaster] getName] _R]]
     if {$twin ne "NULL"} { $leaf swapMaster $twin; incr slowed }
   }

@@ -103,6 +103,16 @@ set south_pins  {ahb_* slot_strobe core_clk core_rst_n ahb_hclk ahb_hresetn scan
 set middle_pin  core_clk
 
 # ----------------------------------------------------------------------------
+# Clock entry
+# ----------------------------------------------------------------------------
+
+# The root gate and its twin stand in the lowest row beside the core_clk
+# pin, each with a buffer beside it that drives its branch. An ICGx2 that
+# drove the run to the die's centre itself took about 120 ps at SS.
+set entry_buffer  BUFx16f_ASAP7_75t_L
+set entry_gap     0.216
+
+# ----------------------------------------------------------------------------
 # Layers and power grid
 # ----------------------------------------------------------------------------
 
@@ -142,7 +152,6 @@ set band_cuts     {13 3}
 # ----------------------------------------------------------------------------
 
 set scan_chains       16
-set scan_ahb_chains   1
 set scan_twins        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage  *first_stage*
 
@@ -160,6 +169,13 @@ set unit_regions {
   ingress     {2.16 2.16 8.64 74.25}
   egress      {220.914 2.16 239.328 74.25}
 }
+
+# The root gate's enable is timed against the gate's clock, which has no
+# tree latency, so clock_control and the enable's fan-in stand in a region
+# beside the clock entry. The ingress count and drop registers leave the
+# ingress region for it.
+set entry_region  {116.694 2.16 124.794 5.4}
+set entry_members clock_control.*
 
 # SLVT may reach 28% of the cells. Placement leaves it a point below, for
 # the clock tree and later repair, and takes back only cells with slack.

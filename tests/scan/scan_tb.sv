@@ -19,8 +19,10 @@ module scan_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // Both clocks come from the tester clock, since no chain crosses between
-  // them. The resets stay inactive because no scan flop has a reset pin.
+  // Both clocks come from the tester clock. Chain 15 passes from core_clk
+  // flops to ahb_hclk flops, and the netlist runs without delays, so the
+  // crossing shifts as the rest does. The resets stay inactive because no
+  // scan flop has a reset pin.
   srstrack dut (
     .core_clk       (clock),
     .core_rst_n     (1'b1),
