@@ -11,7 +11,14 @@ if {[info exists ::env(CHECK_MIN)]} {
   set minimum $::env(CHECK_MIN)
 }
 
-# walk back from a clock pin through buffers and inverters
+# Walk back from a clock pin through buffers and inverters. The root gate
+# stops the whole core tree at idle but gates no register group, and its
+# twin never closes, so a flop counts as gated only behind another gate.
+proc root_gate {cell} {
+  set name [$cell getName]
+  return [expr {[string match core_clock_gate.* $name] || [string match always_on_gate.* $name]}]
+}
+
 proc behind_gate {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -23,8 +30,12 @@ proc behind_gate {iterm} {
     if {$driver eq ""} { return 0 }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {[string match ICG* $master]} { return 1 }
-    set input [$cell findITerm A]
+    if {[string match ICG* $master]} {
+      if {![root_gate $cell]} { return 1 }
+      set input [$cell findITerm CLK]
+    } else {
+      set input [$cell findITerm A]
+    }
     if {$input eq "NULL"} { return 0 }
     set net [$input getNet]
   }
