@@ -86,8 +86,14 @@ the macros.
 5. Scan
 =======
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en``
-high during shift. No chain crosses a clock domain.
+Sixteen chains of 787 or 788 flip-flops run from ``scan_in[i]`` to
+``scan_out[i]``, with ``scan_en`` high during shift. Every chain starts on a
+core_clk flip-flop. Chain 15 runs 331 core_clk flip-flops and then the 457
+ahb_hclk flip-flops, so ``scan_out[15]`` is timed on ahb_hclk. That chain
+crosses once, from the core tree into the fabric tree, with no lockup latch.
+The tester must pulse both clocks together. The core tree is the later one,
+so the crossing holds by the difference of the insertions, 60 ps at FF in
+the final layout.
 
 6. Hand-off set
 ===============
@@ -95,15 +101,14 @@ high during shift. No chain crosses a clock domain.
 6.1 Files
 ---------
 
-The hand-off set is that of release 1.1, the layout after the SRAM clock
-gate ECO of the specification, section 10, which stands on the layout of
-release 1.0 after its Vt-swap ECO. Release 1.0 was the layout of commit
-75c4cd24a4fd26453a16b00caf6d4fdf23155b9b after the Vt-swap ECO, and make
-still rebuilds it.
+On the main line the hand-off set is that of release 2.0, the layout after
+the Vt-swap ECO, which make builds from the release 2.0 RTL. Until release
+2.0 is signed off, the set handed to the chip stays that of release 1.1,
+built from its commit (README, section Releases).
 
 ``make handoff`` collects the hand-off set in ``build/srstrack/handoff``. Every
-file comes from the layout after the SRAM clock gate ECO
-(``build/srstrack/sram_gate/layout``), directly or through ``make views``, and the set is generated, never
+file comes from the layout after the Vt-swap ECO (``build/srstrack/eco``),
+directly or through ``make views``, and the set is generated, never
 committed. The target stops when a file of the set is missing or empty, and
 it refuses views written from another database. The set holds the files in
 the table below, with ``MANIFEST.txt``, which lists them with the same
@@ -117,17 +122,17 @@ and FF at 0.77 V and 0 C.
    ==================== =========================== ======= ====== ==============================================
    File                 Kind                        Corner  Mode   Source
    ==================== =========================== ======= ====== ==============================================
-   srstrack.odb         router database             .       .      ``sram_gate/layout/srstrack.odb``
-   srstrack.def         DEF of the routed layout    .       .      ``sram_gate/layout/srstrack.def``
-   srstrack.gds         GDS                         .       .      ``sram_gate/layout/srstrack.gds``
-   srstrack.v           Verilog, no supply pins     .       .      ``sram_gate/layout/srstrack.v``
+   srstrack.odb         router database             .       .      ``eco/srstrack.odb``
+   srstrack.def         DEF of the routed layout    .       .      ``eco/srstrack.def``
+   srstrack.gds         GDS                         .       .      ``eco/srstrack.gds``
+   srstrack.v           Verilog, no supply pins     .       .      ``eco/srstrack.v``
    srstrack.pg.v        Verilog, VDD and VSS pins   .       .      written by the router from the database
    srstrack.lef         LEF abstract                .       .      written by the router from the database
    srstrack.ss.lib      Liberty timing model        SS      func   the router, from the database and SS SPEF
    srstrack.tt.lib      Liberty timing model        TT      func   the router, from the database and SS SPEF
    srstrack.ff.lib      Liberty timing model        FF      func   the router, from the database and FF SPEF
-   srstrack.ss.spef     SPEF                        SS, TT  .      ``sram_gate/layout/srstrack.ss.spef``
-   srstrack.ff.spef     SPEF                        FF      .      ``sram_gate/layout/srstrack.ff.spef``
+   srstrack.ss.spef     SPEF                        SS, TT  .      ``eco/srstrack.ss.spef``
+   srstrack.ff.spef     SPEF                        FF      .      ``eco/srstrack.ff.spef``
    srstrack.func.sdc    SDC, in ps and fF           all     func   ``constraints/srstrack.func.sdc``
    srstrack.shift.sdc   SDC, in ps and fF           all     shift  ``constraints/srstrack.shift.sdc``
    ==================== =========================== ======= ====== ==============================================

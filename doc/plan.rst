@@ -967,6 +967,50 @@ Synthesis and the whole flow run at full size on the release 2.0 RTL, on the
 frozen outline of release 1.0. The Vt-swap ECO runs on the routed database
 as in release 1.0, and the hand-off set is taken from its layout.
 
+The floorplan finds the two clock gates on the core_clk port's net, and
+tells the twin by the tie cell on its enable. Each is fixed in the lowest row
+beside the pin, the root gate to the east and the twin to the west, with a
+BUFx16f beside it that drives its branch, so that neither gate drives the
+long run to the die's centre. The tree builder then balances both branches
+from those buffers. The enable's fan-in registers, its OR logic and
+``clock_control`` are held for global placement in a region of 8 by 3.2 um at
+the entry, which brings every fan-in register within 7.5 um of the gate. The
+skid count and the drop flag leave the west ingress region for it, and the
+wires from the skid buffer cross the die to them instead. The SRAM clock
+gates keep their ICGx5 cells through the tree, since repair may not choose
+ICGx5 for anything else.
+
+Scan has sixteen chains of 787 or 788 flip-flops. The core_clk flip-flops
+are cut into vertical strips as before. The strip nearest the ahb_hclk
+flip-flops takes 331 core_clk flip-flops, and its chain (chain 15) goes on
+through the 457 ahb_hclk flip-flops, so that every chain starts on core_clk
+and only chain 15 crosses a clock. The crossing runs from the core tree,
+the later one, into the fabric tree, so hold holds there without a lockup
+latch as long as the tester pulses both clocks together. The flow reports
+both clock arrivals of that crossing at SS and FF.
+
+The figures of the layout of run r11 are given in the following table. The
+enable and cross-branch paths are the flow's, from the final stage's report
+(``finish_root_gate.rpt``), and the clock figures are those of the layout
+after the Vt-swap ECO with extracted wires (``make eco-clock-tree``).
+
+.. table::
+
+   ============================================== ============================
+   Figure                                         Value
+   ============================================== ============================
+   insertion and skew, both branches, SS          308.3 ps, 42.7 ps
+   insertion and skew, both branches, FF          184.8 ps, 24.1 ps
+   insertion and skew, always-on branch, SS, FF   296.9 and 179.6 ps, 10.3 and
+                                                  11.2 ps
+   enable setup at SS, from core_rst_n            +85.0 ps
+   enable setup at SS, from a register            +109.2 ps
+   always-on to gated, setup at SS, hold at FF    +106.0 ps, +25.0 ps
+   gated to always-on, setup at SS, hold at FF    +64.0 ps, +19.4 ps
+   chain 15 crossing, clock arrivals, SS          238.4 ps core, 148.7 ps fabric
+   chain 15 crossing, clock arrivals, FF          143.6 ps core, 83.5 ps fabric
+   ============================================== ============================
+
 11.7 Verification
 -----------------
 

@@ -254,11 +254,14 @@ command = "make eco-gated-share -o build/srstrack/eco/srstrack.def THREADS=4"
 says    = "FAIL: gated share below the limit"
 needs   = ["build/srstrack/eco/srstrack.odb"]
 
+# The root gate is held open in the netlist. It stops the tree at idle, so
+# the register-group gates alone change nothing there, and holding every
+# gate open breaks the function.
 [[fault]]
-name    = "gates_held_open"
-build   = "python3 tests/faults/tie_gates.py build/srstrack/eco/srstrack.v"
+name    = "root_gate_held_open_in_netlist"
+build   = "python3 tests/faults/tie_gates.py build/srstrack/eco/srstrack.v --gate '.core_clock_gate.gate$'"
 command = "make idle-power -o build/srstrack/eco/srstrack.def THREADS=4"
-says    = "FAIL: idle power is"
+says    = "FAIL: idle power of the standard cells is"
 needs   = ["build/srstrack/eco/srstrack.v", "build/srstrack/eco/srstrack.ss.spef", "build/idle/*"]
 
 [[fault]]
@@ -280,7 +283,7 @@ needs   = ["build/srstrack/views/*", "build/srstrack/eco/srstrack.odb", "build/s
 name    = "shifted_model_arc"
 build   = "python3 tests/faults/shift_lib_arc.py build/srstrack/handoff/srstrack.ss.lib ingress_tvalid setup_rising 50"
 command = "make handoff-timing -o build/srstrack/handoff/SHA256SUMS -o build/srstrack/views_work/srstrack.func.sdc THREADS=4"
-says    = "ingress_tvalid differs by -50.0 ps"
+says    = "ingress_tvalid differs by -50"
 needs   = ["build/srstrack/handoff/*", "build/srstrack/views_work/srstrack.func.sdc"]
 
 [[fault]]

@@ -40,6 +40,7 @@ def main():
     parser.add_argument("netlist", nargs="?", default="build/srstrack/eco/srstrack.v")
     parser.add_argument("--design", default="srstrack")
     parser.add_argument("--flops", default=PIPELINE, help="regular expression that every flop behind a gate matches")
+    parser.add_argument("--gate", help="regular expression of the gates' instance names, in place of --flops")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -64,11 +65,15 @@ def main():
         if not master.startswith("ICG"):
             continue
         behind = flops_behind(pins.get("GCLK"), cells, loads)
-        if behind and all(re.match(args.flops, flop) for flop in behind):
+        if args.gate is not None:
+            if re.match(args.gate, name):
+                chosen.add(name)
+                flops += len(behind)
+        elif behind and all(re.match(args.flops, flop) for flop in behind):
             chosen.add(name)
             flops += len(behind)
     if not chosen:
-        print(f"no clock gate of {args.netlist} feeds only flops that match {args.flops!r}")
+        print(f"no clock gate of {args.netlist} matches {args.gate or args.flops!r}")
         return 1
 
     def tie(match):
