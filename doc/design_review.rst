@@ -152,7 +152,7 @@ names a testbench run (``test=NAME``), a model or a flow stage, and says
    * - 25
      - The floorplan derived the outline from each netlist, so any later netlist moved the die that the chip plans around
      - medium
-     - The die of 241.49 by 162.54 um is fixed in the level's settings (section 7.1), and the floorplan stops when a netlist fills the core more than half a point away from 62%
+     - The die of 241.49 by 162.54 um is fixed in the level's settings (section 7.1), and the floorplan stops when a netlist fills the core more than half a point away from 62% (one point from release 2.0, whose netlist fills 61.2%)
      - run r09 (floorplan report: 61.8% in the fixed core)
    * - 26
      - Chips gate a fabric clock at idle, and the interface document did not say whether ahb_hclk may stop while core_clk runs, or what STATUS and COUNTS show after it restarts

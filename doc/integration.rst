@@ -61,27 +61,27 @@ block's Liberty model.
 VDD and VSS are fed on M9 at the points of a 50 um bump array (section 6.3).
 The limit of static IR drop is 2.5% of the supply for each rail, from the bump
 to the farthest cell, and the chip's grid above the block adds its own drop to
-the block's. The table below gives the block's drop in run r10, measured by
-sign-off on the layout of release 1.1 with ideal supplies at the feed points,
-over the full-load window of the workload at TT, with the macro estimates of
-the specification, section 7.5. The rest of the limit is the share left for
-the chip's grid and bumps.
+the block's. The table below gives the block's drop in run r11, measured by
+sign-off on the layout of release 2.0 after the Vt-swap ECO with ideal
+supplies at the feed points, over the full-load window of the workload at
+TT, with the macro estimates of the specification, section 7.5. The rest of
+the limit is the share left for the chip's grid and bumps.
 
 .. table::
 
    ===== ============== ================ ======================== =====================
    Rail  Limit          Block's drop     Worst point              Left for the chip
    ===== ============== ================ ======================== =====================
-   VDD   2.5% (17.5 mV) 1.11% (7.8 mV)   clock buffer at 101, 14  1.39% (9.7 mV)
-   VSS   2.5% (17.5 mV) 1.27% (8.9 mV)   clock buffer at 120, 32  1.23% (8.6 mV)
+   VDD   2.5% (17.5 mV) 1.03% (7.2 mV)   clock buffer at 52, 58   1.47% (10.3 mV)
+   VSS   2.5% (17.5 mV) 1.33% (9.3 mV)   clock buffer at 50, 54   1.17% (8.2 mV)
    ===== ============== ================ ======================== =====================
 
 Release 1.0 (run r09) dropped 1.47% on VDD and 1.54% on VSS, with its worst
-points at the bank 1 state SRAM. The SRAMs now draw power only when
-accessed, so the drop falls and its worst points move to the cells. It still
-rests on estimated SRAM power (about 5.8 mW for each clocked 256x128 macro
-in sign-off, against the specification's 2.0 mW), so it is pessimistic at
-the macros.
+points at the bank 1 state SRAM, and release 1.1 (run r10) 1.11% and 1.27%.
+The SRAMs draw power only when accessed, so the worst points lie at clock
+buffers. The drop still rests on estimated SRAM power (about 5.8 mW for each
+clocked 256x128 macro in sign-off, against the specification's 2.0 mW), so
+it is pessimistic at the macros.
 
 5. Scan
 =======
@@ -101,10 +101,10 @@ the final layout.
 6.1 Files
 ---------
 
-On the main line the hand-off set is that of release 2.0, the layout after
-the Vt-swap ECO, which make builds from the release 2.0 RTL. Until release
-2.0 is signed off, the set handed to the chip stays that of release 1.1,
-built from its commit (README, section Releases).
+The hand-off set is that of release 2.0 (commit
+bdd7472a2907e01e9a875cc8fbcaa15fd916b507, run r11), the layout after the
+Vt-swap ECO, which make builds from the release 2.0 RTL. Releases 1.0 and
+1.1 are rebuilt from their commits (README, section Releases).
 
 ``make handoff`` collects the hand-off set in ``build/srstrack/handoff``. Every
 file comes from the layout after the Vt-swap ECO (``build/srstrack/eco``),
@@ -171,22 +171,25 @@ with its origin at the lower left corner, as the DEF gives it (``DIEAREA
 the north edge, which has no pins. M1 to M9 are blocked over the whole
 outline, so the chip reaches the block only at its edge pins and its M9
 supply straps. Every signal pin is a shape of 0.024 um by 0.084 um at the
-edge, placed as the following table gives for the layout of run r09.
+edge, placed as the following table gives for the layout of run r11. The
+pin placement of the flow places each group where its logic stands, so the
+pins of release 2.0 differ from those of releases 1.0 and 1.1 (core_clk and
+the edges stay), and the chip must take them from the LEF of the set.
 
 .. table::
 
    ============================================================ ====== ===== ==================
    Ports                                                        Edge   Layer Span (um)
    ============================================================ ====== ===== ==================
-   ingress_tvalid, ingress_tready, ingress_tdata[211:0]         west   M4    y 23.1 to 73.5
+   ingress_tvalid, ingress_tready, ingress_tdata[211:0]         west   M4    y 12.0 to 73.5
    ingress_tdata[255:212], not read                             west   M4    y 2.2 to 74.8
-   egress_tvalid, egress_tready, egress_tlast, egress_tdata     east   M4    y 11.8 to 73.3
-   scan_en                                                      south  M5    x 129.8
+   egress_tvalid, egress_tready, egress_tlast, egress_tdata     east   M4    y 15.4 to 73.2
+   scan_en                                                      south  M5    x 131.4
    core_clk                                                     south  M5    x 120.7
-   AHB-Lite port with ahb_hclk and ahb_hresetn                  south  M5    x 63.0 to 139.1
-   slot_strobe                                                  south  M5    x 68.2
-   core_rst_n                                                   south  M5    x 133.3
-   scan_in, scan_out                                            south  M5    x 12.3 to 220.4
+   AHB-Lite port with ahb_hclk and ahb_hresetn                  south  M5    x 77.6 to 146.3
+   slot_strobe                                                  south  M5    x 119.2
+   core_rst_n                                                   south  M5    x 88.7
+   scan_in, scan_out                                            south  M5    x 8.5 to 221.3
    ahb_hwdata[31:10] and ahb_htrans[0], not read                south  M5    x 0.8 to 240.7
    ============================================================ ====== ===== ==================
 
@@ -221,8 +224,8 @@ points against 15 for VDD, so each of them carries more current.
    VSS   48.06, 102.06, 150.66, 199.26          25, 75, 125
    ===== ====================================== ================
 
-The block's share of the chip's static drop limit is 1.47% at VDD and 1.54%
-at VSS, which leaves 1.03% and 0.96% for the chip (section 4).
+The block's share of the chip's static drop limit is 1.03% at VDD and 1.33%
+at VSS (run r11), which leaves 1.47% and 1.17% for the chip (section 4).
 
 6.4 Clocks and resets
 ---------------------
@@ -235,15 +238,16 @@ mean of each tree, which the SDC helper picks as its reference. The table
 below gives, for each clock, the minimum period of the SS model, the early
 and late insertion that the models hold for a rising edge at zero slew, and
 the early and late arrival at the reference register in the block, all in ps,
-for the hand-off set of run r09.
+for the hand-off set of the release 2.0 flow (run r11). The root clock gate
+adds about 40 ps to core_clk's insertion against release 1.1.
 
 .. table::
 
    ========= ======= =========== =============== =============== =============== ===============
    Clock     Period  Min. period Insertion, SS   Insertion, FF   Reference, SS   Reference, FF
    ========= ======= =========== =============== =============== =============== ===============
-   core_clk  709     698.8       188.6 to 241.6  116.8 to 149.8  196.1 to 233.6  120.3 to 142.2
-   ahb_hclk  2000    856.2       114.9 to 136.9  68.8 to 83.6    117.6 to 140.8  72.1 to 84.8
+   core_clk  709     697.0       226.0 to 277.5  137.7 to 168.4  229.7 to 274.1  140.1 to 164.9
+   ahb_hclk  2000    863.2       104.9 to 118.0  62.8 to 72.0    103.4 to 119.9  61.9 to 73.6
    ========= ======= =========== =============== =============== =============== ===============
 
 A neighbour of the block meets its budget of the specification when it is
@@ -263,15 +267,16 @@ more setup slack at SS in the model than in the block with the bounds set.
 
 Sixteen chains, stitched by location in the layout, run from ``scan_in[i]``
 to ``scan_out[i]``. Their lengths, as read from the DEF of the set, are given
-in the following table (12,599 scan flip-flops in all).
+in the following table (12,603 scan flip-flops in all).
 
 .. table::
 
    ========== ========== =================
    Chains     Clock      Flip-flops each
    ========== ========== =================
-   0 to 14    core_clk   810 or 809
-   15         ahb_hclk   457
+   0 to 14    core_clk   787 or 788
+   15         core_clk,  331 core_clk, then
+              ahb_hclk   457 ahb_hclk
    ========== ========== =================
 
 In shift mode (``srstrack.shift.sdc``) both clocks run at 200 MHz, scan_en is
@@ -321,9 +326,10 @@ ingress_tvalid was moved by 50 ps failed at that port with a difference of
 50.0 ps (the fault ``shifted_model_arc`` of the sign-off configuration after
 the ECO).
 
-The hand-off set of run r09 gave the worst slacks below, in ps. The credit
-is the largest clock-path credit of the group, and the difference is the
-largest one between model and block without it.
+The hand-off set of the release 2.0 flow (run r11, the working build of the
+same commit with the port groups of the current check) gave the worst slacks
+below, in ps. The credit is the largest clock-path credit of the group, and
+the difference is the largest one between model and block without it.
 
 .. table::
 
@@ -331,25 +337,24 @@ largest one between model and block without it.
    Port group       Clock     SS setup SS setup FF hold  FF hold  Credit Diff.  Verdict
                               block    model    block    model
    ================ ========= ======== ======== ======== ======== ====== ====== =======
-   ingress in       core_clk  40.6     40.6     21.7     21.7     0.0    +0.0   pass
-   ingress_tready   core_clk  39.5     39.2     31.1     27.1     4.0    -0.3   pass
-   egress_tready    core_clk  37.2     37.2     31.9     31.9     0.0    -0.0   pass
-   egress out       core_clk  23.6     2.9      43.3     34.7     20.0   -0.8   pass
-   slot_strobe      core_clk  117.1    117.1    25.3     25.3     0.0    +0.0   pass
-   core_rst_n       core_clk  38.1     38.1     19.9     19.9     0.0    -0.0   pass
-   ahb_hresetn      ahb_hclk  586.5    586.5    24.7     24.7     0.0    -0.0   pass
-   AHB-Lite in      ahb_hclk  633.4    633.3    16.8     16.8     0.0    -0.1   pass
-   AHB-Lite out     ahb_hclk  219.9    212.9    87.4     82.6     12.1   -1.2   pass
-   scan_in[0:14]    core_clk  156.6    156.7    20.9     20.9     0.0    +0.0   pass
-   scan_in[15]      ahb_hclk  978.0    978.0    25.1     25.1     0.0    +0.0   pass
-   scan_out[0:14]   core_clk  85.7     78.4     32.5     28.5     20.0   -0.7   pass
-   scan_out[15]     ahb_hclk  864.9    858.9    90.2     86.6     5.9    -0.0   pass
+   ingress in       core_clk  31.5     31.5     20.1     20.1     0.0    -0.4   pass
+   ingress_tready   core_clk  36.9     36.8     27.8     26.5     1.3    -0.1   pass
+   egress_tready    core_clk  34.9     34.9     23.4     23.4     0.0    -0.0   pass
+   egress out       core_clk  25.6     11.1     38.6     29.1     15.0   -0.8   pass
+   slot_strobe      core_clk  69.7     69.7     34.2     34.2     0.0    -0.0   pass
+   core_rst_n       core_clk  36.2     36.2     35.1     35.1     0.0    -0.0   pass
+   ahb_hresetn      ahb_hclk  637.5    637.5    20.3     20.3     0.0    -0.0   pass
+   AHB-Lite in      ahb_hclk  647.8    647.6    9.8      9.8      0.0    -0.2   pass
+   AHB-Lite out     ahb_hclk  248.6    244.7    75.8     74.0     8.8    -1.1   pass
+   scan_in          core_clk  160.6    160.6    10.9     10.9     0.0    -0.0   pass
+   scan_out[0:14]   core_clk  153.1    138.6    27.1     21.8     15.0   -0.8   pass
+   scan_out[15]     ahb_hclk  893.2    890.2    73.4     71.7     3.0    -0.0   pass
    ================ ========= ======== ======== ======== ======== ====== ====== =======
 
-Without the credit every port agrees within 1.2 ps. With it the model reads
-up to 20.8 ps less slack than the block, at the egress outputs in setup at
-SS, so the model is the pessimistic side. Its thinnest figure is +2.9 ps of
-setup at the egress outputs, against +23.6 ps in the block.
+Without the credit every port agrees within 1.1 ps. With it the model reads
+up to 15.3 ps less slack than the block, at the egress outputs in setup at
+SS, so the model is the pessimistic side. Its thinnest figure is +11.1 ps of
+setup at the egress outputs, against +25.6 ps in the block.
 
 8. Chip-level checks
 ====================
@@ -361,8 +366,8 @@ where the check is flat.
 1. Hold at FF, flat, into and inside the block, with the chip's own clock
    arrival at core_clk and ahb_hclk. On this kit flat timing within a larger
    design read hold 4 to 6 ps worse than the block alone. The block's
-   thinnest port hold at FF is +16.8 ps, on the AHB-Lite inputs, and its worst internal
-   hold at FF is +12.0 ps (sign-off, run r09).
+   thinnest port hold at FF is +9.8 ps, on the AHB-Lite inputs, and its worst internal
+   hold at FF is +7.8 ps (sign-off, run r11).
 2. Output loads. The outputs are timed with the loads of section 3 and a
    150 ps transition limit. A heavier load must be timed again, from the
    model or flat.
@@ -371,3 +376,13 @@ where the check is flat.
    feed points of that section.
 4. Constraints. core_clk and ahb_hclk are asynchronous, and scan_en is held
    low and left untimed in functional mode (sections 6.4 and 6.5).
+5. The always-on branch in flat timing. The block's twin clock gate
+   (``always_on_gate.gate``, an ICGx2 whose enable a tie cell holds high)
+   passes only the falling edge of core_clk in OpenSTA as installed, which
+   leaves the 495 always-on registers untimed there. The block's own timing
+   and its Liberty models time them. A flat chip timing must show a clock
+   arrival at those registers, for example ``ingress.count*`` and
+   ``sequencer.phase*``, before its figures are taken.
+6. core_clk keeps running. The block stops its own tree at the root while it
+   is quiet (specification, section 11) and needs the clock at its port to
+   wake.

@@ -29,6 +29,7 @@ a dot marks a stage not reached.
    r08   90a82c3   ECO          +16.9     0         +10.3   0          0      11,692 um2   r08_hold_margin.rst
    r09   75c4cd2   release      +14.2     0         +12.0   0          0      11,574 um2   r09_release.rst
    r10   fa3bc77   release 1.1  +12.1     0         +10.8   .          0      11,579 um2   r10_release_1_1.rst
+   r11   bdd7472   release 2.0  +14.6     0         +7.8    0          0      11,318 um2   r11_release_2_0.rst
    ===== ========= ============ ========= ========= ======= ========== ====== ============ ==============================
 
 The RTL was frozen at commit d9ba6ee, after run r05 had passed coverage and
@@ -39,4 +40,7 @@ layout after the Vt-swap ECO is release 1.0, and it is signed off. Run r10
 adds the SRAM clock gates to that layout as a functional ECO (release 1.1).
 Its ECO routes only the nets that it changes, so it has no global route and
 no overflow figure, and its rows of runs/signoff.csv were recorded from the
-working build of the same flow before the release run.
+working build of the same flow before the release run. Run r11 builds release 2.0,
+whose RTL stops the core clock at its root while the block is quiet, from
+synthesis, and runs/signoff.csv holds its figures for both configurations,
+recorded from the working build of the same flow before the release run.
