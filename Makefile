@@ -184,9 +184,9 @@ ASAP7_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_OUT      := $(OUT)/scan
 SCAN_NETLIST  ?= $(OUT)/placed.v
 SCAN_DEF      ?= $(OUT)/placed.def
-OWN_MODELS    := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+OWN_MODELS    := tb/models/ICGx2_ASAP7_75t_L.sv tests/models/BUFx3_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
                  tests/models/ICGx5_ASAP7_75t_L.sv tests/models/ICGx5_ASAP7_75t_SL.sv
-OWN_CELLS     := ICGx2_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL
+OWN_CELLS     := ICGx2_ASAP7_75t_L BUFx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL
 
 # Lengths and inversions come from the DEF and the shift runs on the
 # netlist, so a netlist that differs from its layout fails.

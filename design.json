@@ -2,6 +2,7 @@
   "top": "srstrack",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/clock_buffer.sv",
     "rtl/sram_clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/sram_256x128.sv",

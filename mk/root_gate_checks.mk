@@ -5,7 +5,7 @@
 .PHONY: root-gate-lockstep root-gate-idle-edges root-gate-wake
 
 ROOT_GATE_OUT     := $(BUILD)/root_gate
-ROOT_GATE_MODELS  := $(wildcard tb/models/*.sv) tests/models/ICGx5_ASAP7_75t_L.sv
+ROOT_GATE_MODELS  := $(wildcard tb/models/*.sv) tests/models/ICGx5_ASAP7_75t_L.sv tests/models/BUFx3_ASAP7_75t_L.sv
 ROOT_GATE_MONITOR := tests/root_gate/root_gate_monitor.sv
 ROOT_GATE_INCLUDE := -I tests/sram_gate -I tests/root_gate
 ROOT_GATE_SOURCES := $(ROOT_GATE_MODELS) $(RTL)

@@ -51,8 +51,10 @@ module srstrack #(
   // --------------------------------------------------------------------------
 
   // The root gate stops the core tree while the block is quiet. The
-  // always-on branch starts with a twin gate, held open, so that both
-  // branches begin with the same cell and can be balanced.
+  // always-on branch starts with a buffer of the gate's delay, so that both
+  // branches can be balanced. A gate held open there would pass only the
+  // falling edge in a stock timer, which drops a gate's rising arc once it
+  // knows the enable to be high.
   logic core_clock_enable;
   logic core_gated_clk;
   logic core_always_on_clk;
@@ -64,11 +66,9 @@ module srstrack #(
     .gated_clk   (core_gated_clk)
   );
 
-  clock_gate always_on_gate (
-    .clk         (core_clk),
-    .enable      (1'b1),
-    .test_enable (scan_en),
-    .gated_clk   (core_always_on_clk)
+  clock_buffer always_on_head (
+    .clk          (core_clk),
+    .buffered_clk (core_always_on_clk)
   );
 
   // --------------------------------------------------------------------------
