@@ -35,9 +35,8 @@ set_clock_gating -cells $clock_gate_master
 read_rtl -top $design {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# The always-on branch's gate is held open, and would otherwise be taken
-# for a wire.
-set_dont_touch [get_cells always_on_gate]
+# The always-on branch's head buffer would otherwise be taken for a wire.
+set_dont_touch [get_cells always_on_head]
 
 synthesize
 
