@@ -101,7 +101,7 @@ set_output_delay {*}$fabric -min 0   [get_ports {ahb_hreadyout ahb_hresp ahb_hrd
 # ----------------------------------------------------------------------------
 
 # Every chain starts on a core_clk flop. Chains 0 to 14 end on one too,
-# and chain 15 ends on the ahb_hclk flops. The ports carry no function in
+# and chain 15 ends on the ahb_hclk flops, behind a lockup latch. The ports carry no function in
 # this mode but keep 40% of the period outside, the share they get in shift
 # mode, so that they stay timed in both modes. scan_en counts from core_clk
 # alone, which also bounds its crossing into the ahb_hclk flops when the
@@ -127,6 +127,9 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 # Every crossing passes a two-stage synchronizer or a handshake whose data
 # is held while the request is open. Each is bounded by one period of its
 # destination clock, and hold between the asynchronous clocks is not checked.
+# The bound also takes the path from chain 15's lockup latch into its first
+# ahb_hclk flop, which carries nothing while scan_en is low. Shift mode
+# times that path without an exception.
 set_max_delay 709  -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 

@@ -6,7 +6,8 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The tester shifts both domains at 200 MHz.
+# One tester clock shifts both domains at 200 MHz. It reaches the two clock
+# pins with the same waveform, so the clocks are timed together.
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 create_clock -name ahb_hclk -period 5000 [get_ports ahb_hclk]
 
@@ -18,9 +19,11 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk ahb_hclk}]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable is high in shift mode, which selects SI at every scan flop
-# and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is held high at the scan flops, which selects SI. The clock
+# gates' test enables stay free. A gate whose enable is known to be high
+# passes only the falling edge in a stock timer, because the cell model
+# keeps its rising arc only while that condition is unknown.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -99,9 +102,9 @@ set_output_delay {*}$fabric -min 0   [get_ports {ahb_hreadyout ahb_hresp ahb_hrd
 # ----------------------------------------------------------------------------
 
 # Every chain starts on a core_clk flop. Chains 0 to 14 end on one too,
-# and chain 15 ends on the ahb_hclk flops. The tester and the chip's pads
-# and wires take 40% of the shift period on each side (2.0 ns), which
-# leaves 3.0 ns for a port, a buffer tree and one flop.
+# and chain 15 ends on the ahb_hclk flops, behind a lockup latch. The
+# tester and the chip's pads and wires take 40% of the shift period on each
+# side (2.0 ns), which leaves 3.0 ns for a port, a buffer tree and one flop.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -122,15 +125,11 @@ set_output_delay {*}$fabric -min 0    [get_ports {scan_out[15]}]
 # Crossings between core_clk and ahb_hclk
 # ----------------------------------------------------------------------------
 
-# The two clocks stay asynchronous in shift mode. Every functional crossing
-# is bounded by one shift period, and hold between the clocks is not
-# checked. Chain 15 crosses once, from its last core_clk flop into its first
-# ahb_hclk flop. The tester pulses both clocks together, and the core tree
-# is the later one, so that crossing holds by the difference of the two
-# insertions, which the flow's scan crossing report gives.
+# Scan paths from core_clk into ahb_hclk, through chain 15's lockup latch,
+# are timed as in one clock. Nothing shifts from ahb_hclk into core_clk, so
+# the paths that way are functional ones, which carry nothing in shift
+# mode. Their synchronizers sit on the later core tree, where hold would be
+# missed by the difference of the two insertions, so they keep the
+# functional bound.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
-
-# The clocks are asynchronous, so hold between them means nothing.
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]

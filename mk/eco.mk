@@ -2,7 +2,7 @@
 # eco.mk  Vt-swap ECO on the final layout
 # ----------------------------------------------------------------------------
 
-.PHONY: eco eco-vt-mix eco-gated-share eco-clock-tree eco-signoff
+.PHONY: eco eco-vt-mix eco-gated-share eco-clock-tree eco-signoff scan-crossing
 
 ECO_OUT   := $(OUT)/eco
 ECO_VIEWS := $(FINAL)/$(LEVEL).odb $(FINAL)/$(LEVEL).ss.spef $(FINAL)/$(LEVEL).ff.spef
@@ -56,6 +56,19 @@ eco-clock-tree: $(ECO_OUT)/$(LEVEL).def
 	    CHECK_SPEF=$(ECO_OUT)/$(LEVEL).$$lower.spef CHECK_REPORT=$(ECO_OUT)/clock_$$lower.rpt \
 	    $(PNR_RUN) scripts/routed_clock_tree.tcl > $(ECO_OUT)/clock_$$lower.log 2>&1 || status=1; \
 	  grep -E '^(core_clk|ahb_hclk|clock tree)' $(ECO_OUT)/clock_$$lower.log || tail -n 25 $(ECO_OUT)/clock_$$lower.log; \
+	done; \
+	exit $$status
+
+# Shift timing through the lockup latch on the database handed off, at SS
+# and at FF, each corner in a session of its own
+scan-crossing: $(ECO_OUT)/$(LEVEL).def
+	@status=0; \
+	for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(FLOW_ENV) CHECK_CORNER=$$corner CHECK_DB=$(ECO_OUT)/$(LEVEL).odb CHECK_SDC=$(SDC_SHIFT) \
+	    CHECK_SPEF=$(ECO_OUT)/$(LEVEL).$$lower.spef CHECK_REPORT=$(ECO_OUT)/scan_crossing_$$lower.rpt \
+	    $(PNR_RUN) scripts/scan_crossing.tcl > $(ECO_OUT)/scan_crossing_$$lower.log 2>&1 || status=1; \
+	  grep -E '^(scan crossing|PASS|FAIL)' $(ECO_OUT)/scan_crossing_$$lower.log || tail -n 25 $(ECO_OUT)/scan_crossing_$$lower.log; \
 	done; \
 	exit $$status
 

@@ -113,6 +113,11 @@ reason = "scan flops replace the flops after the floorplan and chains are stitch
 # ----------------------------------------------------------------------------
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_15"]
+reason = "lockup latch where scan chain 15 passes from core_clk into ahb_hclk (specification, section 12.1)"
+
+[[allow]]
 what   = "constant_output"
 names  = ["egress_tdata[244]", "egress_tdata[245]", "egress_tdata[246]", "egress_tdata[247]", "egress_tdata[248]", "egress_tdata[249]", "egress_tdata[250]", "egress_tdata[251]", "egress_tdata[252]", "egress_tdata[253]", "egress_tdata[254]", "egress_tdata[255]"]
 reason = "the egress word's bits 255:244 are zero (interface, section 2.3)"
@@ -241,6 +246,14 @@ name    = "skipped_scan_flop"
 build   = "python3 tests/faults/skip_scan_flop.py build/srstrack/placed.v"
 command = "make scan-check -o place THREADS=4"
 says    = "15 passed, 1 failed"
+needs   = ["build/srstrack/placed.def", "build/srstrack/placed.v"]
+
+# The release 2.0 stitching: chain 15 changes clock with no lockup latch.
+[[fault]]
+name    = "scan_crossing_without_latch"
+build   = "python3 tests/faults/remove_lockup.py build/srstrack/placed.def build/srstrack/placed.v"
+command = "make scan-check -o place THREADS=4"
+says    = "without a lockup latch"
 needs   = ["build/srstrack/placed.def", "build/srstrack/placed.v"]
 
 [[fault]]

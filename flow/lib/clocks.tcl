@@ -44,15 +44,6 @@ proc clock_buffer {master} {
   return [expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}]
 }
 
-proc tied_high {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
@@ -60,9 +51,10 @@ proc output_net {inst} {
   return NULL
 }
 
-# The clock gates that core_clk reaches through buffers alone, by branch:
-# the root gate (gated) and its twin, whose enable is tied high (always_on).
+# The heads of core_clk's two branches, reached through buffers alone: the
+# root gate (gated) and the always-on head buffer (always_on).
 proc root_gates {} {
+  global always_on_head
   set found {}
   set nets [list [[[block] findBTerm core_clk] getNet]]
   while {[llength $nets]} {
@@ -72,8 +64,10 @@ proc root_gates {} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-          dict lappend found [expr {[tied_high [$inst findITerm ENA]] ? "always_on" : "gated"}] $inst
+        if {[$inst getName] eq $always_on_head} {
+          dict lappend found always_on $inst
+        } elseif {[string match ICG* $master]} {
+          dict lappend found gated $inst
         } elseif {[clock_buffer $master] && [output_net $inst] ne "NULL"} {
           lappend further [output_net $inst]
         }
@@ -347,41 +341,47 @@ proc chain_driver {iterm} {
   return ""
 }
 
-# Early and late arrival of the rising edge at a pin, as {clock early late}
-proc rise_window {pin corner} {
+# Early and late arrival of an edge at a pin, as {clock early late}
+proc edge_window {pin corner edge} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set mark [expr {$edge eq "rise" ? {\^\) r} : {v\) r \S+ f}}]
   foreach line [split $text \n] {
-    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+    if {[regexp "^\\((\\S+) $mark (\[-0-9.\]+):(\[-0-9.\]+)" $line -> clock early late]} {
       return [list $clock $early $late]
     }
   }
   return {}
 }
 
-# Clock arrivals at both flops where a chain passes from one clock to the
-# other: the early one at the launching flop, the late one at the capturing
-# flop. Hold at the crossing needs the first to be the later.
+# Clock arrivals around each lockup latch: the rising edge at the flop
+# that launches into it, the falling edge that opens it and the rising
+# edge at the flop that it feeds. Its paths are timed in shift mode by the
+# sign-off and by the scan crossing check.
 proc write_scan_crossing {file corners} {
   set out [open $file w]
-  puts $out [format "%-6s %-8s %10s %-8s %10s %9s  %s" corner launch arrival_ps capture arrival_ps margin_ps "launching flop / capturing flop"]
+  puts $out [format "%-6s %-24s %-12s %9s %9s  %s" corner latch pin clock early_ps "late_ps  instance"]
   set found 0
-  foreach inst [[block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set driver [chain_driver [$inst findITerm SI]]
-    if {$driver eq ""} continue
-    set launch_pin  [get_pins "[$driver getName]/CLK"]
-    set capture_pin [get_pins "[$inst getName]/CLK"]
-    set first [rise_window $launch_pin [lindex $corners 0]]
-    set second [rise_window $capture_pin [lindex $corners 0]]
-    if {![llength $first] || ![llength $second] || [lindex $first 0] eq [lindex $second 0]} continue
+  foreach latch [[block] getInsts] {
+    if {![string match DLL* [[$latch getMaster] getName]]} continue
     incr found
+    set launch [chain_driver [$latch findITerm D]]
+    set captures {}
+    foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} { lappend captures [$iterm getInst] }
+    }
+    if {$launch eq "" || [llength $captures] != 1} {
+      puts $out "[$latch getName]: no chain through it"
+      continue
+    }
+    set rows [list launch [$launch getName] rise latch [$latch getName] fall capture [[lindex $captures 0] getName] rise]
     foreach corner $corners {
-      lassign [rise_window $launch_pin $corner] launch_clock early
-      lassign [rise_window $capture_pin $corner] capture_clock - late
-      puts $out [format "%-6s %-8s %10.1f %-8s %10.1f %9.1f  %s / %s" $corner $launch_clock $early $capture_clock $late \
-        [expr {$early - $late}] [get_full_name $launch_pin] [get_full_name $capture_pin]]
+      foreach {role inst edge} $rows {
+        lassign [edge_window [get_pins "[escaped $inst]/CLK"] $corner $edge] clock early late
+        if {$clock eq ""} { set clock none; set early nan; set late nan }
+        puts $out [format "%-6s %-24s %-12s %9s %9.1f %9.1f  %s" $corner [$latch getName] "$role $edge" $clock $early $late $inst]
+      }
     }
   }
-  if {!$found} { puts $out "no chain passes between clocks" }
+  if {!$found} { puts $out "no lockup latch" }
   close $out
 }

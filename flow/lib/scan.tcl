@@ -129,3 +129,22 @@ proc stitch_chain {block flops index} {
     }
   }
 }
+
+# A lockup latch where a chain changes clock. It is open while the
+# launching flop's clock is low, so it passes the shifted bit half a period
+# after that flop takes it, and the capturing flop may see its clock up to
+# about half a period late.
+proc insert_lockup_latch {block launch capture master name} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$latch findITerm D] connect [[$launch findITerm QN] getNet]
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+
+  set net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $net
+  [$capture findITerm SI] disconnect
+  [$capture findITerm SI] connect $net
+
+  $latch setLocation {*}[$launch getLocation]
+  $latch setPlacementStatus PLACED
+  return $latch
+}

@@ -200,26 +200,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Clock entry
 # ----------------------------------------------------------------------------
 
-# The core_clk port feeds exactly two clock gates: the root gate and its
-# twin, whose enable a tie cell holds high.
+# The core_clk port feeds exactly two cells: the root gate and the
+# always-on branch's head buffer.
 set entry_net [[$block findBTerm $middle_pin] getNet]
 set root_gates {}
 foreach iterm [$entry_net getITerms] {
-  set gate [$iterm getInst]
-  if {![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
-    error "$middle_pin feeds [$gate getName]/[[$iterm getMTerm] getName], not a clock gate"
+  set cell [$iterm getInst]
+  if {[$cell getName] eq $always_on_head} {
+    set branch always_on
+  } elseif {[string match ICG* [[$cell getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set branch gated
+  } else {
+    error "$middle_pin feeds [$cell getName]/[[$iterm getMTerm] getName], neither a clock gate nor $always_on_head"
   }
-  set branch gated
-  foreach driver [[[$gate findITerm ENA] getNet] getITerms] {
-    if {[$driver isOutputSignal] && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
-      set branch always_on
-    }
-  }
-  if {[dict exists $root_gates $branch]} { error "$middle_pin feeds two $branch clock gates" }
-  dict set root_gates $branch $gate
+  if {[dict exists $root_gates $branch]} { error "$middle_pin feeds two $branch branch heads" }
+  dict set root_gates $branch $cell
 }
 if {[lsort [dict keys $root_gates]] ne {always_on gated}} {
-  error "$middle_pin feeds the clock gates of [join [dict keys $root_gates] { and }] only"
+  error "$middle_pin feeds the [join [dict keys $root_gates] { and }] branch only"
 }
 
 proc overlaps {row_box lx ux} {
@@ -262,12 +260,15 @@ set gap   [expr {round($entry_gap * $dbu)}]
 set entry_cells {}
 dict for {branch gate} $root_gates {
   set direction [expr {$branch eq "gated" ? "east" : "west"}]
-  set branch_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  set branch_net [$output getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $entry_buffer] "${branch}_root_buffer"]
   set short  [odb::dbNet_create $block "${branch}_root_clk"]
   $short setSigType CLOCK
-  [$gate findITerm GCLK] disconnect
-  [$gate findITerm GCLK] connect $short
+  $output disconnect
+  $output connect $short
   [$buffer findITerm A] connect $short
   [$buffer findITerm Y] connect $branch_net
 

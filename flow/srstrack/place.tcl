@@ -102,10 +102,9 @@ foreach inst [$block getInsts] {
 }
 
 # Every chain gets an even share of all flops. The ahb_hclk flops end the
-# last chain, behind the core_clk flops of the strip nearest to them. The
-# core part comes first because the core tree reaches its flops later than
-# the fabric tree, so that hold holds where the chain crosses without a
-# lockup latch.
+# last chain, behind the core_clk flops of the strip nearest to them and a
+# lockup latch. Chains by clock would leave the core chains about 3% over
+# the even share.
 proc flop_count {units} {
   set count 0
   foreach unit $units { incr count [llength $unit] }
@@ -146,6 +145,12 @@ foreach flops $chains {
   incr index
 }
 puts "scan chains: $lengths"
+
+set mixed_chain [lindex $chains end]
+set crossing    [llength [lindex $strips $mixed_index]]
+set latch [insert_lockup_latch $block [lindex $mixed_chain [expr {$crossing - 1}]] [lindex $mixed_chain $crossing] \
+  $lockup_master scan_lockup_[expr {$scan_chains - 1}]]
+puts "lockup latch: [$latch getName] after [[lindex $mixed_chain [expr {$crossing - 1}]] getName]"
 
 # scan ports move next to the ends of their chains
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v

@@ -106,11 +106,13 @@ set middle_pin  core_clk
 # Clock entry
 # ----------------------------------------------------------------------------
 
-# The root gate and its twin stand in the lowest row beside the core_clk
-# pin, each with a buffer beside it that drives its branch. An ICGx2 that
-# drove the run to the die's centre itself took about 120 ps at SS.
-set entry_buffer  BUFx16f_ASAP7_75t_L
-set entry_gap     0.216
+# The root gate and the always-on branch's head buffer stand in the lowest
+# row beside the core_clk pin, each with a buffer beside it that drives its
+# branch. An ICGx2 that drove the run to the die's centre itself took about
+# 120 ps at SS.
+set always_on_head always_on_head.buffer
+set entry_buffer   BUFx16f_ASAP7_75t_L
+set entry_gap      0.216
 
 # ----------------------------------------------------------------------------
 # Layers and power grid
@@ -153,6 +155,7 @@ set band_cuts     {13 3}
 
 set scan_chains       16
 set scan_twins        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master     DLLx1_ASAP7_75t_R
 set sync_first_stage  *first_stage*
 
 # ----------------------------------------------------------------------------

@@ -6,23 +6,26 @@
 
 module scan_tb;
 
-  localparam int CHAINS = 16;
-  localparam int MARKER = 16;
-  localparam int TAIL   = 32;
-  localparam real PERIOD = 10.0;
+  localparam int    CHAINS = 16;
+  localparam int    MARKER = 16;
+  localparam int    TAIL   = 32;
+  localparam real   PERIOD = 10.0;
+  localparam int    PASSES = 2;
+  localparam real   LAGS  [PASSES] = '{0.0, PERIOD / 4};
+  localparam string NAMES [PASSES] = '{"clocks together", "ahb_hclk late"};
 
   // --------------------------------------------------------------------------
   // Design
   // --------------------------------------------------------------------------
 
   logic              clock = 1'b0;
+  logic              fabric_clock = 1'b0;
+  real               fabric_lag = 0.0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // Both clocks come from the tester clock. Chain 15 passes from core_clk
-  // flops to ahb_hclk flops, and the netlist runs without delays, so the
-  // crossing shifts as the rest does. The resets stay inactive because no
-  // scan flop has a reset pin.
+  // Both clocks come from the tester clock, as in shift. The resets stay
+  // inactive because no scan flop has a reset pin.
   srstrack dut (
     .core_clk       (clock),
     .core_rst_n     (1'b1),
@@ -34,7 +37,7 @@ module scan_tb;
     .egress_tdata   (),
     .egress_tlast   (),
     .slot_strobe    (1'b0),
-    .ahb_hclk       (clock),
+    .ahb_hclk       (fabric_clock),
     .ahb_hresetn    (1'b1),
     .ahb_hsel       (1'b0),
     .ahb_haddr      ('0),
@@ -51,7 +54,15 @@ module scan_tb;
     .scan_out       (scan_out)
   );
 
-  always #(PERIOD / 2) clock = ~clock;
+  // ahb_hclk follows the tester clock after fabric_lag, which stands in for
+  // a fabric clock tree slower than the core one. Without a lag both ports
+  // change in one step, as when they are wired together.
+  always #(PERIOD / 2) begin
+    clock = ~clock;
+    if (fabric_lag == 0.0) fabric_clock = clock;
+  end
+
+  always @(clock) if (fabric_lag != 0.0) fabric_clock <= #(fabric_lag) clock;
 
   // --------------------------------------------------------------------------
   // Pattern
@@ -103,23 +114,21 @@ module scan_tb;
   // Shift and compare
   // --------------------------------------------------------------------------
 
+  int first_known [PASSES][CHAINS];
+  int mismatches  [PASSES][CHAINS];
+  int first_wrong [PASSES][CHAINS];
+
   // Inputs change and outputs are read at the falling edge, half a period
   // from the shifting edge.
-  int first_known [CHAINS];
-  int mismatches  [CHAINS];
-  int first_wrong [CHAINS];
-
-  initial begin
+  task automatic shift_pattern(int pass);
     int shifts;
-    int failed;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      first_known[chain] = 0;
-      mismatches[chain]  = 0;
-      first_wrong[chain] = 0;
+      first_known[pass][chain] = 0;
+      mismatches[pass][chain]  = 0;
+      first_wrong[pass][chain] = 0;
     end
 
-    #1;
     shifts = longest + MARKER + TAIL;
     for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern(chain, 1);
 
@@ -128,28 +137,53 @@ module scan_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern(chain, shift + 1);
 
-        if (first_known[chain] == 0 && !$isunknown(scan_out[chain])) first_known[chain] = shift;
+        if (first_known[pass][chain] == 0 && !$isunknown(scan_out[chain])) first_known[pass][chain] = shift;
 
         if (shift >= length[chain] && shift < length[chain] + MARKER + TAIL) begin
           logic expected;
           expected = pattern(chain, shift - length[chain] + 1) ^ inversions[chain][0];
           if (scan_out[chain] !== expected) begin
-            if (mismatches[chain] == 0) first_wrong[chain] = shift;
-            mismatches[chain]++;
+            if (mismatches[pass][chain] == 0) first_wrong[pass][chain] = shift;
+            mismatches[pass][chain]++;
           end
         end
       end
     end
+  endtask
+
+  // The second pass delays ahb_hclk by a quarter period. Chain 15 then
+  // keeps its length only if its lockup latch holds the bit that crosses
+  // from core_clk for half a cycle. Unknowns are shifted in first, so that
+  // the pattern is known exactly when it reaches scan_out.
+  initial begin
+    int    failed;
+    string problems;
+
+    #1;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      fabric_lag = LAGS[pass];
+      if (pass > 0) begin
+        scan_in = 'x;
+        repeat (longest + 1) @(negedge clock);
+      end
+      shift_pattern(pass);
+    end
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (first_known[chain] == length[chain] && mismatches[chain] == 0) begin
+      problems = "";
+      for (int pass = 0; pass < PASSES; pass++) begin
+        if (first_known[pass][chain] != length[chain] || mismatches[pass][chain] != 0) begin
+          problems = {problems, $sformatf("  %s: %s, %0d wrong from shift %0d", NAMES[pass],
+                      first_known[pass][chain] == 0 ? "never known"
+                                                    : $sformatf("known after %0d shifts", first_known[pass][chain]),
+                      mismatches[pass][chain], first_wrong[pass][chain])};
+        end
+      end
+      if (problems == "") begin
         $display("chain %2d  length %4d  inversions %4d  PASS", chain, length[chain], inversions[chain]);
       end else begin
-        $display("chain %2d  length %4d  inversions %4d  FAIL  %s, %0d wrong from shift %0d",
-                 chain, length[chain], inversions[chain],
-                 first_known[chain] == 0 ? "never known" : $sformatf("known after %0d shifts", first_known[chain]),
-                 mismatches[chain], first_wrong[chain]);
+        $display("chain %2d  length %4d  inversions %4d  FAIL%s", chain, length[chain], inversions[chain], problems);
         failed++;
       end
     end
