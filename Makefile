@@ -146,8 +146,8 @@ model:
 # the test command of the README, which CI runs
 TEST_STEPS := unit bench mutants coverage xcheck bench-two-lanes place check-floorplan gated-share scan-check \
               early cts check-clock-tree route finish route-check vt-mix eco eco-vt-mix eco-gated-share \
-              eco-clock-tree equivalence sram-clock-edges root-gate-lockstep root-gate-idle-edges root-gate-wake \
-              picture
+              eco-clock-tree scan-crossing equivalence sram-clock-edges root-gate-lockstep root-gate-idle-edges \
+              root-gate-wake picture
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -335,7 +335,7 @@ gated-share: $(OUT)/placed.odb
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
               equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing \
               sram-clock-edges sram-clock-edges-netlist sram-gate-scan root-gate-lockstep root-gate-idle-edges \
-              root-gate-wake
+              root-gate-wake scan-crossing handoff-stock-timing
 
 # SIGNOFF_FLAGS=--release runs both configurations against the release
 # bars, the release-only faults included.

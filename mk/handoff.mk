@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off set of the block and its port timing check
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-timing
+.PHONY: handoff handoff-timing handoff-stock-timing
 
 HANDOFF_DIR    := $(OUT)/handoff
 HANDOFF_LAYOUT := odb def gds
@@ -54,3 +54,19 @@ handoff-timing: $(HANDOFF_DIR)/SHA256SUMS $(VIEWS_WORK)/$(LEVEL).func.sdc
 	python3 scripts/compare_port_timing.py --router "$(PNR_RUN)" --setup $(SETUP) --design $(LEVEL) \
 	  --layout $(HANDOFF_DIR) --models $(PORT_TIMING_MODELS) --sdc $(VIEWS_WORK)/$(LEVEL).func.sdc \
 	  --work $(PORT_TIMING_WORK) --report $(PORT_TIMING_REPORT)
+
+# ----------------------------------------------------------------------------
+# Hand-off set alone in stock OpenSTA
+# ----------------------------------------------------------------------------
+
+# The chip team has the kit but neither the sign-off command nor this
+# project, so every session hides both, the build and the set's own folder,
+# and reads copies of the netlist, SPEF and SDC. STOCK_TIMING_SET names
+# another set, such as a damaged copy.
+STOCK_TIMING_SET    ?= $(HANDOFF_DIR)
+STOCK_TIMING_REPORT ?= $(STOCK_TIMING_SET)/stock_timing.rpt
+STOCK_TIMING_HIDDEN ?= $(dir $(SDC_HELPER)) $(CURDIR) $(BUILD)
+
+handoff-stock-timing: $(HANDOFF_DIR)/SHA256SUMS
+	python3 scripts/stock_timing.py --handoff $(STOCK_TIMING_SET) --design $(LEVEL) --setup $(SETUP) \
+	  --hide "$(STOCK_TIMING_HIDDEN)" --report $(STOCK_TIMING_REPORT)

@@ -74,9 +74,19 @@ $(VIEWS)/$(LEVEL).%.spef: $(VIEWS_WORK)/views.sha
 	@mkdir -p $(VIEWS)
 	cp $(VIEWS_STEM).$*.spef $@
 
-$(VIEWS)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The chip team has no sign-off helper, so the helper's reference pins for
+# this layout are written into the copy as plain get_pins. SS and FF are
+# loaded together, so that one register serves both corners.
+$(VIEWS)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(VIEWS_WORK)/views.sha scripts/handoff_sdc.tcl
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	$(call logged,SDC_SETUP=$(SETUP) SDC_STEM=$(VIEWS_STEM) SDC_SOURCE=$< SDC_HELPER=$(SDC_HELPER) SDC_OUT=$@.new \
+	  sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
+	mv $@.new $@
+	@grep '^reference' $(VIEWS_WORK)/sdc_$*.log
 
 # ----------------------------------------------------------------------------
 # Check

@@ -21,8 +21,8 @@ FILES = (
     ("ff.lib",    "Liberty timing model",      "FF",    "func",  "router, from {source} and {design}.ff.spef"),
     ("ss.spef",   "SPEF",                      "SS,TT", "-",     "{layout}/{design}.ss.spef"),
     ("ff.spef",   "SPEF",                      "FF",    "-",     "{layout}/{design}.ff.spef"),
-    ("func.sdc",  "SDC",                       "all",   "func",  "{constraints}/{design}.func.sdc"),
-    ("shift.sdc", "SDC",                       "all",   "shift", "{constraints}/{design}.shift.sdc"),
+    ("func.sdc",  "SDC, standalone",           "all",   "func",  "{constraints}/{design}.func.sdc, reference pins of {layout}"),
+    ("shift.sdc", "SDC, standalone",           "all",   "shift", "{constraints}/{design}.shift.sdc, reference pins of {layout}"),
 )
 
 HEAD = ("file", "kind", "corner", "mode", "source")

@@ -311,3 +311,20 @@ command = "make sram-gate-scan -o build/srstrack/eco/srstrack.def THREADS=4"
 says    = "SRAM SCAN FAIL"
 needs   = ["build/srstrack/eco/srstrack.v", "build/srstrack/eco/srstrack.def"]
 
+# The release 2.0 arrangement: a gate with its enable tied high heads the
+# always-on branch, and shift mode holds scan enable at its port. A stock
+# timer then passes only the falling edge through the gates.
+[[fault]]
+name    = "always_on_gate_in_handoff"
+build   = "python3 tests/faults/gate_always_on_head.py build/srstrack/handoff/srstrack.v && python3 tests/faults/hold_scan_en_port.py build/srstrack/handoff/srstrack.shift.sdc"
+command = "make handoff-stock-timing -o build/srstrack/handoff/SHA256SUMS THREADS=4"
+says    = "sinks of core_clk without a rising edge"
+needs   = ["build/srstrack/handoff/*"]
+
+# A hand-off constraint file that reads the sign-off helper again
+[[fault]]
+name    = "handoff_sdc_sources_helper"
+build   = "python3 tests/faults/source_helper.py build/srstrack/handoff/srstrack.func.sdc"
+command = "make handoff-stock-timing -o build/srstrack/handoff/SHA256SUMS THREADS=4"
+says    = "srstrack.func.sdc stops with an error"
+needs   = ["build/srstrack/handoff/*"]
