@@ -89,6 +89,17 @@ for port in $removed_ports; do
   ' "$work/in/netlist.v"
 done
 
+# Spare cells hold nothing of the RTL, and leave the copy by their prefix.
+# Each instance runs from its name's line to the line that ends in ");". A
+# pattern over the whole file took 12 minutes here, so it goes line by line.
+spares=$(perl -i -ne '
+  if (!$inside && /^\s*\w+\s+\\?spare_\S*\s*\(/) { $inside = 1; $count++ }
+  if ($inside) { $inside = !/\);\s*$/; next }
+  print;
+  END { print STDERR $count + 0, "\n" }
+' "$work/in/netlist.v" 2>&1)
+echo "eqcheck $name: $spares spare cells removed from the netlist"
+
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
