@@ -6,7 +6,7 @@
 
 HANDOFF_DIR    := $(OUT)/handoff
 HANDOFF_LAYOUT := odb def gds
-HANDOFF_VIEWS  := v pg.v lef ss.lib tt.lib ff.lib ss.spef ff.spef func.sdc shift.sdc
+HANDOFF_VIEWS  := v pg.v lef ss.lib tt.lib ff.lib ss.spef ff.spef func.sdc shift.sdc spares.txt
 HANDOFF_FILES  := $(foreach suffix,$(HANDOFF_LAYOUT) $(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(LEVEL).$(suffix))
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS

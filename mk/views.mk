@@ -14,7 +14,7 @@ VIEWS_CORNERS := ss tt ff
 VIEWS_FILES := $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).pg.v \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(LEVEL).$(corner).lib) \
                $(VIEWS)/$(LEVEL).ss.spef $(VIEWS)/$(LEVEL).ff.spef \
-               $(VIEWS)/$(LEVEL).func.sdc $(VIEWS)/$(LEVEL).shift.sdc
+               $(VIEWS)/$(LEVEL).func.sdc $(VIEWS)/$(LEVEL).shift.sdc $(VIEWS)/$(LEVEL).spares.txt
 
 VIEWS_ENV := FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) VIEWS_SOURCE=$(VIEWS_SOURCE)
 
@@ -61,6 +61,13 @@ $(VIEWS)/$(LEVEL).%.lib: $(VIEWS_WORK)/views.sha $(VIEWS_WORK)/$(LEVEL).func.sdc
 	  VIEWS_SPEF=$(VIEWS_STEM).$(if $(filter tt,$*),ss,$*).spef $(PNR_RUN) flow/$(LEVEL)/views.tcl,$(VIEWS_WORK)/$*.log)
 	mv $@.new $@
 	@grep '^corner' $(VIEWS_WORK)/$*.log
+
+# The spare cells of the database, for a later metal-only change
+$(VIEWS)/$(LEVEL).spares.txt: $(VIEWS_WORK)/views.sha scripts/spare_list.tcl
+	@mkdir -p $(VIEWS)
+	$(call logged,$(VIEWS_ENV) SPARES_DB=$(VIEWS_SOURCE) SPARES_LIST=$@.new $(PNR_RUN) scripts/spare_list.tcl,$(VIEWS_WORK)/spares.log)
+	mv $@.new $@
+	@tail -n 1 $(VIEWS_WORK)/spares.log
 
 # ----------------------------------------------------------------------------
 # Copies

@@ -23,6 +23,7 @@ FILES = (
     ("ff.spef",   "SPEF",                      "FF",    "-",     "{layout}/{design}.ff.spef"),
     ("func.sdc",  "SDC, standalone",           "all",   "func",  "{constraints}/{design}.func.sdc, reference pins of {layout}"),
     ("shift.sdc", "SDC, standalone",           "all",   "shift", "{constraints}/{design}.shift.sdc, reference pins of {layout}"),
+    ("spares.txt", "spare cells, type and place", "-",  "-",     "router, from {source}"),
 )
 
 HEAD = ("file", "kind", "corner", "mode", "source")

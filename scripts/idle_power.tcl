@@ -29,3 +29,13 @@ set out $::env(POWER_OUT)
 report_activity_annotation > $out.annotation
 report_power -digits 6 -format json > $out.json
 report_power > $out.rpt
+
+# Spare cells, whose power is part of the cells' above, one entry each
+set spares [get_cells -quiet spare_*]
+if {[llength $spares]} {
+  report_power -instances $spares -digits 9 -format json > $out.spares.json
+} else {
+  set file [open $out.spares.json w]
+  puts $file {[]}
+  close $file
+}

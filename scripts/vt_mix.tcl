@@ -15,10 +15,13 @@ if {[info exists ::env(CHECK_MIN_RVT)]}  { set min_rvt $::env(CHECK_MIN_RVT) }
 
 set counts [dict create R 0 L 0 SL 0]
 set cells 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} continue
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  # Spares are left out: as RVT cells on no path they would lift the RVT share by about a point.
+  if {[string match spare_* [$inst getName]]} { incr spares; continue }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} continue
   dict incr counts $flavour
   incr cells
@@ -31,8 +34,8 @@ if {$cells == 0} {
 set rvt  [expr {double([dict get $counts R]) / $cells}]
 set lvt  [expr {double([dict get $counts L]) / $cells}]
 set slvt [expr {double([dict get $counts SL]) / $cells}]
-puts [format "cells %d  RVT %.3f  LVT %.3f  SLVT %.3f  (SLVT at most %.2f, RVT at least %.2f)" \
-  $cells $rvt $lvt $slvt $max_slvt $min_rvt]
+puts [format "cells %d  RVT %.3f  LVT %.3f  SLVT %.3f  (SLVT at most %.2f, RVT at least %.2f)  spare cells %d" \
+  $cells $rvt $lvt $slvt $max_slvt $min_rvt $spares]
 if {$slvt > $max_slvt || $rvt < $min_rvt} {
   puts "FAIL: Vt mix"
   exit 1

@@ -256,6 +256,14 @@ command = "make scan-check -o place THREADS=4"
 says    = "without a lockup latch"
 needs   = ["build/srstrack/placed.def", "build/srstrack/placed.v"]
 
+# The spare clusters of the core's west half removed
+[[fault]]
+name    = "spares_removed_from_one_half"
+build   = "make -f tests/faults/plant.mk plant-drop_spares PLANT_DB=build/srstrack/placed.odb THREADS=4"
+command = "make check-floorplan -o build/srstrack/placed.odb THREADS=4"
+says    = "holds no spare cluster"
+needs   = ["build/srstrack/placed.odb", "build/srstrack/placed.def", "build/srstrack/synth/srstrack.v"]
+
 [[fault]]
 name    = "slow_clock_root"
 build   = "make -f tests/faults/plant.mk plant-slow_clock_root PLANT_DB=build/srstrack/cts.odb THREADS=4"

@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # Sinks are the clock pins of every flop and SRAM, behind the clock gates
-# too. The timer's own skew report stops at the first level of registers
-# it meets, so the gated flops are measured here.
+# too, spare flops aside, whose clocks are tied off. The timer's own skew
+# report stops at the first level of registers it meets, so the gated flops
+# are measured here.
 proc clock_sinks {} {
   set pins {}
   foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set pin clk

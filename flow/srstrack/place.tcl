@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] ../lib/stage.tcl]
 source [file join [file dirname [info script]] ../lib/scan.tcl]
 source [file join [file dirname [info script]] ../lib/vt.tcl]
 source [file join [file dirname [info script]] ../lib/clocks.tcl]
+source [file join [file dirname [info script]] ../lib/spares.tcl]
 
 load_stage floorplan
 set block [block]
@@ -175,6 +176,14 @@ detailed_placement
 repair_timing -setup
 cap_slvt $slvt_cap $slvt_margin
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares go in once the logic has its places, so that the control
+# units' cells tell where they stand denser.
+place_spares $block
 check_placement
 
 # supplies in one piece, macros included
