@@ -185,8 +185,8 @@ SCAN_OUT      := $(OUT)/scan
 SCAN_NETLIST  ?= $(OUT)/placed.v
 SCAN_DEF      ?= $(OUT)/placed.def
 OWN_MODELS    := tb/models/ICGx2_ASAP7_75t_L.sv tests/models/BUFx3_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
-                 tests/models/ICGx5_ASAP7_75t_L.sv tests/models/ICGx5_ASAP7_75t_SL.sv
-OWN_CELLS     := ICGx2_ASAP7_75t_L BUFx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL
+                 tests/models/ICGx5_ASAP7_75t_L.sv tests/models/ICGx5_ASAP7_75t_SL.sv tests/models/ICGx5_ASAP7_75t_R.sv
+OWN_CELLS     := ICGx2_ASAP7_75t_L BUFx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_R
 
 # Lengths and inversions come from the DEF and the shift runs on the
 # netlist, so a netlist that differs from its layout fails.
