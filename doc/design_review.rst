@@ -278,3 +278,41 @@ closed gate; resets and scan; the walk and ingress figures under continuous
 traffic. Paths between the branches lose about 30 ps of common-path credit at
 SS and 18 ps at FF, which was not shown to fail, and the skid-to-ingress bits
 are likely to need hold buffers.
+
+5. Release 2.1 review
+=====================
+
+The integration review of the release 2.0 hand-off set found four faults
+that would keep a chip team from taking the block. Each was worked through
+on the release 2.0 layout and is listed below with its fix in the
+specification (section 12) and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The shift constraints hold the scan_en port at 1, and the port drives the SE pin of every clock gate. The kit's ICG models then make the condition of the fall-only arc ("ENA or SE") true, and OpenSTA as installed drops the rising edge: a flip-flop behind an ICGx2 with SE at 0 sees a rise at 11.7 ps, with SE at 1 only a fall at 366.8 ps. In shift no core_clk sink or macro has a rising edge in a stock timer (12,550 of 12,615 register clock pins in the release 2.0 hand-off), and in functional mode the twin gate, whose enable a tie cell holds high, leaves the 495 always-on registers without one. Replacing the twin alone mends only functional mode
+     - high
+     - The always-on branch is headed by a clock buffer (``always_on_head``, a BUFx3 of the root gate's delay), and the shift constraints hold scan enable at 1 on the scan flip-flops' SE pins and leave the gates' SE pins free (specification, section 12.2)
+     - make handoff-stock-timing (OpenSTA as installed on the hand-off views of both modes at SS and FF, in a session that cannot see the sign-off command's files), with the release 2.0 arrangement as its planted fault
+   * - 37
+     - Chains by clock domain would put the 457 ahb_hclk flip-flops in one chain and about 810 core_clk flip-flops in each of the others, over the scan check's limit for sixteen balanced chains (1.01 times 787.7), and the check also rejects a chain that starts on ahb_hclk. Without a lockup latch the crossing of chain 15 holds only while ahb_hclk reaches its pin no more than about 60 ps after core_clk
+     - medium
+     - A lockup latch on core_clk where chain 15 changes clock, and sixteen balanced chains as before. In shift both clocks are one tester clock, and the crossing is timed through the latch with no exception (specification, section 12.1)
+     - make scan-check and make check-floorplan (a chain that changes clock without a lockup latch fails, planted fault ``scan_crossing_without_latch``), make scan-crossing (setup and hold through the latch at SS and FF)
+   * - 38
+     - The constraint files source the sign-off command's helper and take every port delay from it, and the hand-off set copied them unchanged. On the chip team's machine reading stops at that line and no port budget applies, while a check run on this machine passes
+     - medium
+     - The hand-off set carries constraints for each mode with the helper's result written out, generated from the layout (specification, section 12.3)
+     - make handoff-stock-timing, run where the sign-off command's files and the project cannot be seen, with a constraint file that sources an outside file as its planted fault
+   * - 39
+     - About 120 spare clusters, some 1,300 cells with tied inputs and open outputs, stand against the rule that every cell serves the function
+     - low
+     - The specification names spare cells as the one kind of cell that serves only a later repair, with that reason, and every count that sees them names their prefix ``spare_`` (specification, section 12.4)
+     - the spare list in the hand-off set, make check-floorplan (count and spread, planted fault ``spares_removed_from_one_half``), the equivalence, gated-share, Vt-mix and idle-power figures

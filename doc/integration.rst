@@ -30,7 +30,7 @@ its budgets in the specification, section 6.
    ============= =========== ===================================================================
 
 Each reset has the minimum length given in the interface document, section 7.
-In scan shift both clocks run at 200 MHz.
+In scan shift both clocks run at 200 MHz from one tester clock (section 5).
 
 3. Ports
 ========
@@ -88,12 +88,36 @@ it is pessimistic at the macros.
 
 Sixteen chains of 787 or 788 flip-flops run from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` high during shift. Every chain starts on a
-core_clk flip-flop. Chain 15 runs 331 core_clk flip-flops and then the 457
-ahb_hclk flip-flops, so ``scan_out[15]`` is timed on ahb_hclk. That chain
-crosses once, from the core tree into the fabric tree, with no lockup latch.
-The tester must pulse both clocks together. The core tree is the later one,
-so the crossing holds by the difference of the insertions, 60 ps at FF in
-the final layout.
+core_clk flip-flop. Chain 15 runs 331 core_clk flip-flops, a lockup latch
+(``scan_lockup_15``, open while core_clk is low) and then the 457 ahb_hclk
+flip-flops, so ``scan_out[15]`` is timed on ahb_hclk.
+
+In shift the chip must drive core_clk and ahb_hclk from one tester clock of
+200 MHz with the same waveform. The shift constraints time the two clocks
+together, with no exception on a scan path. The skew between the two clock
+pins that the block tolerates in shift is given in the following table, from
+the layout after the Vt-swap ECO (working build of the release 2.1 flow, not a release run, ``make scan-crossing``). A later
+ahb_hclk edge eats the hold slack into the ahb_hclk flip-flops, an earlier
+one their setup slack.
+
+.. table::
+
+   ================================================== ============ ============
+   Paths from core_clk into ahb_hclk in shift mode    SS           FF
+   ================================================== ============ ============
+   lockup latch to the first ahb_hclk flip-flop,      +2,665.1,    +2,588.5,
+   hold and setup slack                               +2,167.3 ps  +2,286.6 ps
+   any path, worst hold and setup slack               +197.4,      +106.0,
+                                                      +2,167.3 ps  +2,286.6 ps
+   ================================================== ============ ============
+
+The worst hold between the clocks lies on a functional path into an
+ahb_hclk flip-flop's D input, which carries nothing in shift because every
+scan flip-flop takes its scan input, but which the shift constraints still
+time. A chip that keeps every path of the shift mode met must therefore
+deliver ahb_hclk at most 106 ps after core_clk at the block's pins, and at
+most 2,167 ps before it. The scan crossing alone would take up to about
+half a shift period either way.
 
 6. Hand-off set
 ===============
@@ -104,7 +128,10 @@ the final layout.
 The hand-off set is that of release 2.0 (commit
 bdd7472a2907e01e9a875cc8fbcaa15fd916b507, run r11), the layout after the
 Vt-swap ECO, which make builds from the release 2.0 RTL. Releases 1.0 and
-1.1 are rebuilt from their commits (README, section Releases).
+1.1 are rebuilt from their commits (README, section Releases). The table
+below lists the files of the release 2.1 flow, which is not yet signed off
+(README, section Release 2.1). Release 2.0's set has no spare list and
+carries the project's SDC files unchanged.
 
 ``make handoff`` collects the hand-off set in ``build/srstrack/handoff``. Every
 file comes from the layout after the Vt-swap ECO (``build/srstrack/eco``),
@@ -133,8 +160,11 @@ and FF at 0.77 V and 0 C.
    srstrack.ff.lib      Liberty timing model        FF      func   the router, from the database and FF SPEF
    srstrack.ss.spef     SPEF                        SS, TT  .      ``eco/srstrack.ss.spef``
    srstrack.ff.spef     SPEF                        FF      .      ``eco/srstrack.ff.spef``
-   srstrack.func.sdc    SDC, in ps and fF           all     func   ``constraints/srstrack.func.sdc``
-   srstrack.shift.sdc   SDC, in ps and fF           all     shift  ``constraints/srstrack.shift.sdc``
+   srstrack.func.sdc    SDC, in ps and fF           all     func   ``constraints/srstrack.func.sdc``, reference
+                                                                   registers of the layout
+   srstrack.shift.sdc   SDC, in ps and fF           all     shift  ``constraints/srstrack.shift.sdc``, reference
+                                                                   registers of the layout
+   srstrack.spares.txt  spare cells, type and place .       .      written by the router from the database
    ==================== =========================== ======= ====== ==============================================
 
 Both netlists hold the same cells, without fill and tap cells, and
@@ -142,9 +172,15 @@ Both netlists hold the same cells, without fill and tap cells, and
 SRAMs included. In the GDS the cells' layouts replace their LEF views, and
 the SRAMs, which the kit ships as LEF only, keep their LEF pins and outline.
 The kit has one set of extraction rules, so the two SPEF files hold the same
-wires and ``srstrack.ss.spef`` also serves TT. The SDC files source the
-sign-off helper ``/opt/signoff/sdc.tcl``, which counts the port budgets from
-the mean clock arrival at the block's registers.
+wires and ``srstrack.ss.spef`` also serves TT. The SDC files stand alone.
+The project's constraints take each port budget from a helper of its
+sign-off command, which counts from the mean clock arrival at the block's
+registers. ``make views`` writes that helper's result into the hand-off
+copies as a reference register for each clock (``-reference_pin``), chosen
+with SS and FF loaded, and the copies propagate the clocks. A comment table
+at the top of each file gives the mean arrival and the reference register's
+arrival at each corner. ``srstrack.spares.txt`` lists the spare cells for a
+later metal-only change (specification, section 12.4).
 
 Each timing model is written in a session that loads only its own corner. A
 session that loaded SS and FF together gave the FF model the SS minimum
@@ -279,12 +315,30 @@ in the following table (12,603 scan flip-flops in all).
               ahb_hclk   457 ahb_hclk
    ========== ========== =================
 
-In shift mode (``srstrack.shift.sdc``) both clocks run at 200 MHz, scan_en is
-high, every scan flip-flop takes its scan input and every clock gate is held
-open. In functional mode scan_en must be held low. The models keep the
-scan_en arcs for shift mode, so in functional mode the chip must leave them
-untimed, for example with a false path from the net that drives the block's
-scan_en.
+In shift mode (``srstrack.shift.sdc``) both clocks run at 200 MHz from one
+tester clock, and scan enable is held high on the SE pins of the scan
+flip-flops, so every scan flip-flop takes its scan input. The clock gates'
+SE pins are left free. A gate whose SE is known to be high passes only the
+falling clock edge in OpenSTA as installed, because the kit's ICG models
+keep the rising arc only while "ENA or SE" is unknown. The chip must hold
+the net that drives scan_en high in shift in the same way, on the scan
+flip-flops and not on the block's port. In functional mode scan_en must be
+held low. The models keep the scan_en arcs for shift mode, so in functional
+mode the chip must leave them untimed, for example with a false path from
+the net that drives the block's scan_en.
+
+``make handoff-stock-timing`` reads only the netlist, the SPEF and the SDC
+of each mode of the set in OpenSTA as installed, one corner in a session, in
+a mount namespace that hides the sign-off command's files, the checkout and
+the build. It fails unless the constraints read without an error and every
+core_clk and ahb_hclk register clock pin has a rising-edge arrival, the
+lockup latch included and the spare flip-flops, whose clocks are tied off,
+counted apart. On the set of the working build of the release 2.1 flow
+(not a release run) it passed in both modes at SS and FF: 12,159 core_clk
+and 457 ahb_hclk register clock pins with a rising edge, none without, no
+register unclocked and 120 spare flip-flops counted apart. On the release
+2.0 set it fails with 495 pins without a rising edge in functional mode and
+12,550 in shift mode.
 
 7. Port timing of the models
 ============================
@@ -374,15 +428,11 @@ where the check is flat.
 3. Static drop. The drop of the chip's grid above the block and the block's
    share of section 6.3 must stay within the chip's limit together, with the
    feed points of that section.
-4. Constraints. core_clk and ahb_hclk are asynchronous, and scan_en is held
+4. Constraints. In functional mode core_clk and ahb_hclk are asynchronous, and scan_en is held
    low and left untimed in functional mode (sections 6.4 and 6.5).
-5. The always-on branch in flat timing. The block's twin clock gate
-   (``always_on_gate.gate``, an ICGx2 whose enable a tie cell holds high)
-   passes only the falling edge of core_clk in OpenSTA as installed, which
-   leaves the 495 always-on registers untimed there. The block's own timing
-   and its Liberty models time them. A flat chip timing must show a clock
-   arrival at those registers, for example ``ingress.count*`` and
-   ``sequencer.phase*``, before its figures are taken.
+5. Scan shift. core_clk and ahb_hclk come from one tester clock, and scan
+   enable is held on the scan flip-flops' SE pins, not on the block's port
+   (sections 5 and 6.5).
 6. core_clk keeps running. The block stops its own tree at the root while it
    is quiet (specification, section 11) and needs the clock at its port to
    wake.

@@ -492,8 +492,9 @@ After the floorplan every flip-flop is replaced by its scan twin (SDFH). Sixteen
 chains are stitched by location after a first global placement, and no chain
 ends on a synchronizer's first stage. Up to release 1.1 fifteen chains held
 the core_clk flip-flops and one the ahb_hclk flip-flops. Release 2.0 balances
-them (section 11.6). The clock gates' test enable is ``scan_en``. Scan
-shift runs both clocks at 200 MHz.
+them (section 11.6), and release 2.1 adds a lockup latch where chain 15
+changes clock (section 12.1). The clock gates' test enable is ``scan_en``.
+Scan shift runs both clocks at 200 MHz from one tester clock.
 
 8.4 Threshold voltages
 ----------------------
@@ -783,7 +784,8 @@ at the clock entry in the middle of the south edge and clocks every core_clk
 register and macro except a small always-on set. The always-on set hangs on
 a second branch from the same root, headed by a twin gate,
 ``always_on_gate``, whose enable is tied high. Both branches therefore start
-with the same cell and are balanced as one tree. The release 1.1 SRAM clock
+with the same cell and are balanced as one tree. Release 2.1 heads that branch
+with a clock buffer instead (section 12.2). The release 1.1 SRAM clock
 gates are part of the RTL (``sram_clock_gate`` in ``bank``), and main builds
 release 2.0 from synthesis, with the Vt-swap ECO on its routed database as in
 release 1.0.
@@ -987,7 +989,8 @@ through the 457 ahb_hclk flip-flops, so that every chain starts on core_clk
 and only chain 15 crosses a clock. The crossing runs from the core tree,
 the later one, into the fabric tree, so hold holds there without a lockup
 latch as long as the tester pulses both clocks together. The flow reports
-both clock arrivals of that crossing at SS and FF.
+both clock arrivals of that crossing at SS and FF. Release 2.1 puts a lockup latch at
+that crossing (section 12.1).
 
 The figures of the layout of run r11 are given in the following table. The
 enable and cross-branch paths are the flow's, from the final stage's report
@@ -1063,3 +1066,181 @@ and are listed in the table below.
 Release 2.0 is signed off when one ``make signoff`` from a clean checkout
 gives ``SIGNOFF PASS`` with the release bars for ``srstrack`` and
 ``srstrack_eco``, and every own check passes.
+
+12. Release 2.1: hand-off fixes
+===============================
+
+Release 2.1 is a new drop of the layout that changes no function. No port or
+register shows a difference and no cycle is added. It removes four things
+that kept the release 2.0 hand-off set from a chip team's flow: a scan
+crossing that only held while the tester pulsed both clocks together, clock
+gates that a stock timer could not pass, constraints that read the sign-off
+helper, and a layout without spare cells. Every target of release 2.0 stays.
+
+12.1 Scan crossing
+------------------
+
+Chain 15 runs 331 core_clk flip-flops and then the 457 ahb_hclk flip-flops.
+Chains cut by clock would leave about 810 core_clk flip-flops in each of the
+other chains, over the 1% margin of sixteen balanced chains, so the chain
+keeps both clocks and the scan step puts a lockup latch where it changes
+clock. The latch, ``scan_lockup_15`` (DLLx1), is open while core_clk is low
+and stands beside the last core_clk flip-flop of the chain, on that
+flip-flop's clock net. It passes the shifted bit half a period after that
+flip-flop takes it, so the ahb_hclk flip-flop that follows may see its clock
+up to about half a shift period late.
+
+In shift mode the tester drives core_clk and ahb_hclk from one tester clock
+with the same waveform, and the shift constraints time the two clocks
+together. No exception in them covers a scan path. The two core_clk to
+ahb_hclk exceptions of release 2.0 are gone. The ahb_hclk to core_clk bound
+and hold cut stay, because no chain passes that way and the functional
+crossings that do carry nothing in shift. The functional constraints keep
+the bounds between the asynchronous clocks, and these also take the path
+from the latch into the first ahb_hclk flip-flop, which has no function
+while scan_en is low.
+
+12.2 Clock gates in a stock timer
+---------------------------------
+
+The kit's ICG models give GCLK its rising edge only in an arc without a
+condition, beside a fall-only arc whose condition is "ENA or SE". Once a
+timer knows that condition to be true, OpenSTA as installed drops the first
+arc and passes only the falling edge. In release 2.0 two things made it true:
+the twin gate at the head of the always-on branch, whose enable a tie cell
+held high, in both modes, and every clock gate in shift mode, where the
+constraints held the scan_en port at 1 and the port drives every gate's SE
+pin.
+
+The always-on branch is therefore headed by a clock buffer,
+``always_on_head`` (the ``clock_buffer`` wrapper around a BUFx3, 20.0 ps at SS
+into the branch's root buffer against 19.9 ps for the ICGx2 root gate). The
+floorplan fixes it beside the root gate with its own BUFx16f, as before, and
+the tree builder balances both branches from those buffers. The shift
+constraints hold scan enable at 1 on the SE pins of the scan flip-flops and
+leave the gates' SE pins free, so no gate's condition is known and every
+register and macro clock pin has a rising edge in both modes.
+
+12.3 Constraints that stand alone
+---------------------------------
+
+The project's constraints take every port budget from the sign-off helper,
+which counts from the mean clock arrival at the block's registers once the
+tree is built. The hand-off set carries a copy of each mode's constraints in
+which the helper's result is written out. ``make views`` reads the hand-off
+netlist and both SPEF files at SS and FF in OpenSTA, runs the project's file
+with the helper, and writes the file again with the reference register that
+the helper chose for each clock in place of the call, with a comment table
+of the mean arrival and the reference register's arrival at each corner. The
+step fails if the helper gives no reference register or if the copy still
+reads any other file. The copy also propagates the clocks, which the helper
+did as a side effect.
+
+12.4 Spare cells
+----------------
+
+Spare cells are the one kind of cell in the layout that serves no function
+of the current netlist. They serve a later repair: a small functional change
+found after the base layers are made (a gate or two, an inverted term, one
+added flip-flop) can then be made in metal alone, without a new set of base
+masks. Each cluster holds the cells in the following table, all RVT, which
+leaks least while they idle.
+
+.. table::
+
+   ======================== ===== ============================================
+   Cell                     Count Use
+   ======================== ===== ============================================
+   NAND2x1                  2     any two-input gate, with the inverters
+   NOR2x1                   2     any two-input gate, with the inverters
+   INVx2                    2     an inverted term, or a net's polarity
+   AO21x1                   1     a mux or a masked term
+   BUFx2                    1     a long ECO net
+   SDFHx1                   1     one added register
+   TIELOx1, TIEHIx1         1, 1  the cluster's inputs
+   ======================== ===== ============================================
+
+Every input is held by the cluster's own tie cells (the NAND2 inputs high,
+all others low, the flip-flop's CLK, D, SE and SI low), and every output is
+open, so the spares load no clock tree, sit in no scan chain and only leak.
+Every spare cell and net carries the prefix ``spare_``
+(``spare_017_nand2_0``). The placement step puts about 120 clusters on a
+grid over the rows, after the logic has its places: each bin of the grid
+that holds at least its even share of the cells of ``scoreboard``,
+``sequencer``, ``ahb_regs``, ``clock_control`` and ``ingress`` gets two
+clusters, any other bin one, and a point within 3 um of a macro keep-out or
+a blockage moves to its nearest clear edge. The gates, ties and tie nets are
+kept from repair. The flip-flops stay free, because the tree builder stops
+on a flip-flop that is kept. The floorplan check holds the layout to at
+least 110 whole clusters, at least 0.8% of the cell area, a cluster in every
+bin of a 4 by 3 grid over the rows, a density over the control logic no
+lower than elsewhere, and every input on a spare tie cell.
+
+The equivalence check removes the cells named ``spare_*`` from the netlist
+that it proves, the gated share and the Vt mix leave them out of their
+counts and print them apart, and the idle power counts their leakage in the
+cells' figure and prints it. ``srstrack.spares.txt`` in the hand-off set
+lists every spare cell with its type, place and cluster.
+
+A metal-only change follows these steps:
+
+1. The RTL is changed and synthesized again, and the change is found in the
+   new netlist.
+2. The change is made on the routed database with spare cells near the
+   logic that it touches. Their pins leave the tie nets, which lose their
+   keep flag first, and are joined to the nets of the change.
+3. Only the changed nets are routed again, incrementally. Cells, their
+   places, M1, the power grid (M1, M2, M8 and M9) and fill stay as they are.
+   V1 to V6 and M2 to M7 may change.
+4. The equivalence check proves the new netlist against the changed RTL, and
+   sign-off runs with a frozen table that keeps the base layers, the outline
+   and the pins of the layout before the change, and lets only the signal
+   layers above change.
+
+12.5 Layout and verification
+----------------------------
+
+Synthesis and the whole flow run again from the release 2.1 RTL, on the
+frozen outline, and the hand-off set is taken from the layout after the
+Vt-swap ECO. The own checks of the change are listed in the following
+table.
+
+.. table::
+
+   ============================ ===============================================================
+   Check (make target)          What it shows
+   ============================ ===============================================================
+   scan-check                   every chain shifts, through the lockup latch, also with
+                                ahb_hclk a quarter period late; a chain that changes clock
+                                without a lockup latch on the launching clock fails
+   check-floorplan              the chains' crossing and latch, the always-on head beside the
+                                root gate, the spare count and spread
+   scan-crossing                setup and hold into and out of the lockup latch in shift mode,
+                                at SS and FF, on the layout after the ECO
+   handoff-stock-timing         the hand-off netlist, SPEF and constraints of each mode read
+                                alone in OpenSTA as installed at SS and FF, with the sign-off
+                                command's files, the checkout and the build hidden; every
+                                core_clk and ahb_hclk register clock pin has a rising edge
+   ============================ ===============================================================
+
+12.6 Targets
+------------
+
+The targets of release 2.1 are those of release 2.0 (section 11.8) and the
+following, measured on the layout after the Vt-swap ECO.
+
+.. table::
+
+   ================================================ ==================================================
+   Target                                           Limit
+   ================================================ ==================================================
+   scan paths in shift                              every one timed for setup and hold at SS and FF,
+                                                    through a lockup latch where the clock changes,
+                                                    with no exception of the shift constraints
+                                                    covering one
+   core_clk and ahb_hclk register clock pins in a   every one with a rising-edge arrival, from the
+   stock timer                                      hand-off views of each mode alone
+   spare cells                                      about 1% of the cell area in clusters over the
+                                                    core, tied off, in no chain, listed in the
+                                                    hand-off set
+   ================================================ ==================================================
