@@ -246,10 +246,14 @@ bench-two-lanes:
 EQUIV_NETLIST       ?= $(FINAL)/$(LEVEL).v
 EQUIV_SYNTH_NETLIST ?= $(SYNTH_OUT)/$(LEVEL).v
 
+# The proof takes a copy without the spare cells, which would hide a spare
+# output wired into the logic. Their isolation is checked first.
 equivalence: $(FINAL)/$(LEVEL).def
+	python3 scripts/spare_isolation.py --setup $(SETUP) $(EQUIV_NETLIST)
 	$(call EQUIVALENCE_RUN,final,$(EQUIV_NETLIST),scan_out,scan_en)
 
 equivalence-synth: $(SYNTH_OUT)/$(LEVEL).v
+	python3 scripts/spare_isolation.py --setup $(SETUP) --allow-none $(EQUIV_SYNTH_NETLIST)
 	$(call EQUIVALENCE_RUN,synth,$(EQUIV_SYNTH_NETLIST))
 
 # ----------------------------------------------------------------------------

@@ -344,3 +344,13 @@ build   = "python3 tests/faults/swap_output_bits.py build/srstrack/synth/srstrac
 command = "make -j 4 netlist-bench-synth -o build/srstrack/synth/srstrack.v THREADS=4"
 says    = "runs fail on the synth netlist"
 needs   = ["build/srstrack/synth/srstrack.v"]
+
+# Fault of the spare isolation check, which the equivalence step runs before
+# its proof. A spare buffer's output is wired to a kept inverter's input in
+# the final netlist, and the proof's copy of the netlist drops every spare.
+[[fault]]
+name    = "spare_drives_functional_pin"
+build   = "python3 tests/faults/spare_drives_pin.py build/srstrack/final/srstrack.v"
+command = "make equivalence -o build/srstrack/final/srstrack.def THREADS=4"
+says    = "FAIL: spare output net"
+needs   = ["build/srstrack/final/srstrack.v", "build/srstrack/synth/srstrack.v"]
