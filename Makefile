@@ -380,3 +380,4 @@ include mk/units.mk
 include mk/sram_gate_checks.mk
 include mk/root_gate_checks.mk
 include mk/netlist_bench.mk
+include mk/simulator_fault.mk
