@@ -32,10 +32,12 @@ FLOW_LIB   := $(wildcard flow/lib/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)
 # A stamp holds the hash of a stage's inputs and the tool's version, and is
 # rewritten only when that changes. Stages depend on their stamps, so they
 # are redone when the content of an input changes, not its date.
+# Lanes of make test may check one stamp at once, so each writes its own
+# temporary file.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # The log's last lines are shown when a step fails.
@@ -143,14 +145,18 @@ coverage:
 model:
 	MODEL_BUILD=$(abspath $(BUILD))/models models/run.sh
 
-# the test command of the README, which CI runs
-TEST_STEPS := unit bench mutants coverage xcheck bench-two-lanes place check-floorplan gated-share scan-check \
-              early cts check-clock-tree route finish route-check vt-mix eco eco-vt-mix eco-gated-share \
-              eco-clock-tree scan-crossing equivalence sram-clock-edges root-gate-lockstep root-gate-idle-edges \
-              root-gate-wake picture
+# The test command of the README, which CI runs. The RTL checks run beside
+# the layout up to the finished database, and the ECO beside the checks of
+# that database. The two lanes of a group build no stage in common.
+TEST_RTL    := unit bench mutants coverage xcheck bench-two-lanes sram-clock-edges root-gate-lockstep \
+               root-gate-idle-edges root-gate-wake
+TEST_LAYOUT := place check-floorplan gated-share scan-check picture cts check-clock-tree route finish \
+               route-check vt-mix
+TEST_ECO    := eco eco-vt-mix eco-gated-share eco-clock-tree scan-crossing
+TEST_FINAL  := early equivalence
 
 test:
-	scripts/run_steps.sh $(TEST_STEPS)
+	scripts/run_steps.sh "$(TEST_RTL)" "$(TEST_LAYOUT)" -- "$(TEST_ECO)" "$(TEST_FINAL)"
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -352,7 +358,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(LEVEL)_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_eco -j $(THREADS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
-	scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
+	scripts/run_steps.sh "$(OWN_CHECKS)" || status=1; \
 	exit $$status
 
 # signoff/srstrack.power.toml is made here from the final DEF and committed
