@@ -65,3 +65,23 @@ $(DROP_OUT)/drop.log: $(DROP_OUT)/sources.txt $(DROP_DEF) $(DROP_SPEF) $(DROP_AC
 static-drop: $(DROP_OUT)/drop.log
 	python3 scripts/static_drop.py judge --log $< --limits $(DROP_LIMITS) --nets $(DROP_NETS) \
 	  --supply $(DROP_SUPPLY_V)
+
+# ----------------------------------------------------------------------------
+# Leakage by instance
+# ----------------------------------------------------------------------------
+
+# Leakage of every instance of the ECO layout at TT, with the full-load
+# activity, summed by Vt flavour and by spare or kept cell. LEAKAGE_SPARES
+# is the number of spare cells that the layout must hold. Outside CI.
+LEAKAGE_OUT    ?= $(BUILD)/leakage
+LEAKAGE_SPARES ?= 1320
+
+.PHONY: leakage-split
+
+leakage-split: $(POWER_ECO_OUT)/load.pins.saif scripts/leakage_split.tcl scripts/leakage_split.py
+	@mkdir -p $(LEAKAGE_OUT)
+	$(call logged,FLOW_SETUP=$(SETUP) SPLIT_NETLIST=$(POWER_ECO_NETLIST) SPLIT_SPEF=$(POWER_ECO_SPEF) \
+	  SPLIT_SDC=$(SDC_FUNC) SPLIT_ACTIVITY=$< SPLIT_OUT=$(LEAKAGE_OUT)/eco \
+	  sta -no_splash -threads 1 -exit scripts/leakage_split.tcl,$(LEAKAGE_OUT)/eco.log)
+	python3 scripts/leakage_split.py $(LEAKAGE_OUT)/eco --spares $(LEAKAGE_SPARES) \
+	  --named 'always_on_head.*' 'scan_lockup_15'
