@@ -76,7 +76,10 @@ the limit is the share left for the chip's grid and bumps.
    VSS   2.5% (17.5 mV) 1.33% (9.3 mV)   clock buffer at 50, 54   1.17% (8.2 mV)
    ===== ============== ================ ======================== =====================
 
-Release 1.0 (run r09) dropped 1.47% on VDD and 1.54% on VSS, with its worst
+Sign-off's drop check could not run on release 2.1 (section 6.6). The own
+check ``make static-drop``, with the same feed points and the full-load
+activity of the project's simulator, gave 1.22% on VDD and 1.35% on VSS for
+its layout after the ECO (run r12's layout). Release 1.0 (run r09) dropped 1.47% on VDD and 1.54% on VSS, with its worst
 points at the bank 1 state SRAM, and release 1.1 (run r10) 1.11% and 1.27%.
 The SRAMs draw power only when accessed, so the worst points lie at clock
 buffers. The drop still rests on estimated SRAM power (about 5.8 mW for each
@@ -125,15 +128,16 @@ half a shift period either way.
 6.1 Files
 ---------
 
-The hand-off set is that of release 2.0 (commit
-bdd7472a2907e01e9a875cc8fbcaa15fd916b507, run r11), the layout after the
-Vt-swap ECO, which make builds at that commit. Releases 1.0 and 1.1 are
-rebuilt from their commits (README, section Releases). The table below
-lists the files of release 2.1 (commit e4c6282, run r12), which ``make
-handoff`` builds on the current line and which is not signed off, because
-sign-off's gate-level simulation, power and drop checks cannot run on it
-(README, section Release 2.1). Release 2.0's set has no spare list and
-carries the project's SDC files unchanged.
+The hand-off set is that of release 2.1 (commit
+e4c6282231590d0cfe2c61abe6234f00e059847a, run r12), the layout after the
+Vt-swap ECO, which ``make handoff`` builds at that commit and on the current
+line. Release 2.1 is handed off but not signed off: three checks of sign-off
+could not pass for a fault of the simulator that sign-off uses, and own
+checks stand in for them (section 6.6). Release 2.0 (commit
+bdd7472a2907e01e9a875cc8fbcaa15fd916b507, run r11) is the last release that
+sign-off passed, and ``make handoff`` at its commit rebuilds its set, which
+has no spare list and carries the project's SDC files unchanged. Releases
+1.0 and 1.1 are rebuilt from their commits (README, section Releases).
 
 ``make handoff`` collects the hand-off set in ``build/srstrack/handoff``. Every
 file comes from the layout after the Vt-swap ECO (``build/srstrack/eco``),
@@ -342,6 +346,49 @@ register unclocked and 120 spare flip-flops counted apart. On the release
 2.0 set it fails with 495 pins without a rising edge in functional mode and
 12,550 in shift mode.
 
+6.6 Sign-off state of release 2.1
+---------------------------------
+
+Sign-off ran on release 2.1 in run r12 and passed every check but the three
+in the following table, which fail in the simulator that sign-off builds its
+bench with (Verilator 5.046), not in the netlists. The power goals and the
+record's power figures, which come from the power check, are open with
+them. An own check of the project stands in for each.
+
+.. table::
+
+   ========== ============================ =================================== ==========================================
+   Check      What it needs                Stand-in                            Result of the stand-in (run r12's layout)
+   ========== ============================ =================================== ==========================================
+   gatesim    the bench on the synthesized ``make netlist-bench``: the twelve  60 of 60 pass: 12 on each of the
+              and final netlists, from     bench runs in the project's         synthesized, final and ECO netlists
+              three random starts and all  simulator                           from X, and 12 on the ECO netlist from
+              ones                                                             all ones and from random seed 1
+   power      the workload on the final    ``make power-load``: full-load      54.17 mW (goal 111.4), SRAMs 11.06 mW
+              netlist in that simulator    power at TT in OpenSTA from the     (goal 69.0), leakage 1.686 mW (goal
+                                           project's simulator's activity      1.690)
+   ir         the power check's activity   ``make static-drop``: static drop   VDD 1.22%, VSS 1.35% (limit 2.5%)
+                                           of both rails in OpenROAD at that
+                                           activity
+   ========== ============================ =================================== ==========================================
+
+A chip team that simulates the block's netlist in Verilator 5.046 with a
+bench like the block's can meet the same fault. The netlist's AHB-Lite size
+and alignment decode of ahb_hsize and ahb_haddr[1:0] (an OR5 in the
+synthesized netlist) is read directly, through one inverter, by the gate at
+the D input of the register ``ahb_regs.data_valid`` and by one NAND2. When
+the bench drives the block's ports through a virtual interface and one of
+its clock processes waits on a delay computed from a variable, the generated
+model samples the AHB-Lite registers in its active region and computes that
+decode in its settling code only. The decode then keeps its value from time
+zero, and every AHB-Lite transfer gets an ERROR response. In release 2.0 the
+decode first met a register-driven term in an AO21, and the model
+recomputed that gate after every clock edge. Verilator 5.032 passed the
+twelve runs on the release 2.1 synthesized netlist with the same bench and
+options. ``tests/simulator_fault`` holds a 50-line reduction (``make
+simulator-fault``), and the project's simulator runs the same netlists and
+bench without the fault.
+
 7. Port timing of the models
 ============================
 
@@ -427,9 +474,8 @@ where the check is flat.
 1. Hold at FF, flat, into and inside the block, with the chip's own clock
    arrival at core_clk and ahb_hclk. On this kit flat timing within a larger
    design read hold 4 to 6 ps worse than the block alone. The block's
-   thinnest port hold at FF is +9.8 ps, on the AHB-Lite inputs, and its worst internal
-   hold at FF is +7.8 ps (sign-off, run r11); release 2.1 has +8.2 ps and
-   +7.6 ps (run r12).
+   thinnest port hold at FF is +8.2 ps, on the AHB-Lite inputs, and its
+   worst internal hold at FF is +7.6 ps (sign-off, run r12).
 2. Output loads. The outputs are timed with the loads of section 3 and a
    150 ps transition limit. A heavier load must be timed again, from the
    model or flat.

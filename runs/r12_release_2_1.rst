@@ -23,7 +23,8 @@ power, ir, the four power goals and the record's power figures failed.
 Every other figure lay within 2% of runs/signoff.csv. All 27 own checks of
 ``make signoff`` passed (2,080 s), the three stand-ins included. The run
 ended with exit 2 after 130 minutes, because sign-off failed. Release 2.1
-is not signed off, and the hand-off stays on release 2.0.
+is not signed off. It became the hand-off once the fault was traced to the
+simulator (section 8), and release 2.0 stays the last signed-off release.
 
 The working build of commit bbdefd5, whose flow is the same, gave the
 figures of runs/signoff.csv (``--record``, every check but coverage,
@@ -68,14 +69,12 @@ bound into the simulated netlist showed the AHB-Lite size and alignment
 decode holding size_error at 1 while its inputs read ahb_hsize 010 and
 ahb_haddr[1:0] 00. The model that sign-off's simulator (Verilator 5.046)
 generates computes that decode, whose inputs are only bench-driven ports,
-in its settling code alone. Its input phase reads and clears the change
-flags of the bench interface's members without evaluating anything, so the
-decode keeps its value from time zero. A test that clocked the always-on
-registers through a copy of the root gate's latch changed nothing, and the
-same runs pass in the project's simulator on all three netlists. The power
-and ir checks take their activity from the same simulation, so all three
-stand as tool rows in signoff/pending, with own checks in their place:
+in its settling code alone, so the decode keeps its value from time zero.
+The same runs pass in the project's simulator on all three netlists. The
+power and ir checks take their activity from the same simulation, so all
+three stand as tool rows in signoff/pending, with own checks in their place:
 ``make netlist-bench``, ``make power-load`` and ``make static-drop``.
+Section 8 traces the structure that brings the fault on.
 
 The first fault run of ``srstrack_eco`` on the working build caught 10 of
 11 faults. The Vt-swap fault's build stopped on a dont_touch SRAM clock
@@ -220,16 +219,19 @@ tree's insertion rose by 11 ps at SS and its skew by 7 ps, still within the
 =========================
 
 - Sign-off's gatesim, power and ir do not run on the release 2.1 netlists
-  (section 3), so the goals of full-load power, SRAM power and leakage and
-  the record's power figures are open as well. The netlist bench runs from X
-  only, not from the random and all-ones starts that gatesim adds. The power
-  and drop stand-ins use the SRAMs' typical view and the specification's
-  estimates, with OpenROAD's own drop analysis, not sign-off's.
-- The simulator fault behind the tool rows was read from the generated
-  model of the release 2.1 netlist. Two small standalone designs with the
-  same decode, bench interface and simulator options did not show it, so no
-  minimal reproduction exists yet, and why the release 2.0 netlist escapes
-  it was not traced.
+  (sections 3 and 8), so the goals of full-load power, SRAM power and
+  leakage and the record's power figures are open as well. The netlist
+  bench runs the synthesized and final netlists from X only, and the ECO
+  netlist from X, all ones and one random start. Sign-off's three random
+  starts and its all-ones start on the synthesized and final netlists, and
+  its second and third random starts, are not run by the stand-in. The
+  power and drop stand-ins use the SRAMs' typical view and the
+  specification's estimates, with OpenROAD's own drop analysis, not
+  sign-off's. The leakage stand-in meets its goal by 4 uW.
+- The fault's reduction (``tests/simulator_fault``) fails only with the
+  project's AHB-Lite bench structure of a clock process on a computed
+  delay. Which internal step of the simulator's scheduler drops the decode
+  was read from the generated code, not from the simulator's source.
 - The functional constraints' asynchronous bound between core_clk and
   ahb_hclk also covers the path from the lockup latch to the first ahb_hclk
   flip-flop's SI pin, since the two clocks are asynchronous in that mode and
@@ -240,4 +242,154 @@ tree's insertion rose by 11 ps at SS and its skew by 7 ps, still within the
   with the project's behavioural models; no netlist runs in lockstep.
 - SRAM timing, power and drop rest on the typical-only SRAM view and the
   specification's estimates. LVS traces metal to the cells' pins.
-- The hand-off stays on release 2.0 until sign-off passes release 2.1.
+- Release 2.1 is handed off without sign-off's PASS. Release 2.0 stays the
+  last signed-off release, rebuilt from its commit.
+
+8. After the run: the simulator fault and the stand-ins
+=======================================================
+
+These runs were made after the release run, on run r12's layout (the
+working build, whose final DEF and ECO netlist equal the release run's), with
+the commits named below (1cd71b9 to 3178232). No layout input changed.
+
+8.1 The structure that brings the fault on
+------------------------------------------
+
+Copies of the synthesized netlists, each with one change, were run through
+sign-off's gatesim alone (``signoff run --only gatesim``, each with its own
+``--out``). The table gives the twelve runs on each copy, each from sign-off's
+four starts.
+
+.. table::
+
+   ============================================== ====================================== ===========
+   Netlist                                        Change                                 gatesim
+   ============================================== ====================================== ===========
+   release 2.1, synthesized                       none                                   0 of 12
+   release 2.1, synthesized                       head buffer removed, its 27 loads on   0 of 12
+                                                  core_clk as in release 2.0
+   release 2.1, synthesized                       a second OR5 and inverter, so each     0 of 12
+                                                  reader of the decode has its own
+   release 2.1, synthesized                       the AND3 at ahb_regs.data_valid's D    12 of 12
+                                                  reads the NAND2 that merges the decode
+                                                  with a register-driven term (INV and
+                                                  AND2 in its place)
+   release 2.0, synthesized                       none                                   12 of 12
+   release 2.0, synthesized                       the AND2 at ahb_regs.data_valid's D    0 of 12
+                                                  reads the inverted decode directly
+                                                  (AND3 with a NAND2 of the register
+                                                  term in its place)
+   ============================================== ====================================== ===========
+
+The lockup latch exists only in the layout, and the synthesized netlists,
+which have none, fail the same way. The head buffer does not matter, and a
+copy of the decode is merged again by the simulator. The gate that reads the
+decode decides it. In the failing copies the generated model holds the
+decode (``((((~hsize[1] | haddr[1]) | hsize[0]) | haddr[0]) | hsize[2])``)
+as a variable that is assigned in its settling function only and read by the
+code that samples the AHB-Lite registers in the active region. Its input
+phase reads and clears the virtual interface's change flags and evaluates
+nothing. In the passing copies the decode is folded into the gate that also
+reads a register, and that gate is computed in the NBA region after every
+clock edge.
+
+On the bench side, the fault needs the bench's core clock process to wait on
+a delay computed from a variable (the period from ``+period_ns``). With
+constant delays the same model samples the registers in the NBA region and
+recomputes the decode there. ``tests/simulator_fault`` holds the reduction:
+a 50-line stand-in for the block with the decode read by two register
+inputs, and a 150-line bench that drives one AHB-Lite word write through a
+virtual interface. ``make simulator-fault`` gave:
+
+::
+
+   as_built from seed1: RESULT ERROR: word write to address 000
+   as_built from ones: RESULT ERROR: word write to address 000
+   constant_delays from seed1: RESULT OKAY: word write to address 000
+   decode_behind_register from seed1: RESULT OKAY: word write to address 000
+   project's simulator, as built: RESULT OKAY: word write to address 000
+   fault reproduced: Verilator 5.046 answers ERROR, the variants and the project's simulator OKAY
+
+Verilator 5.032 (the older build in /usr/bin) gave OKAY in all three cases
+of the reduction. With sign-off's own flattened release 2.1 netlist and
+command line, built by hand in that version, all twelve bench runs passed
+from the first random start. Sign-off uses the Verilator on the path, so the
+tool rows stand.
+
+8.2 The stand-ins widened
+-------------------------
+
+``make netlist-bench`` now also runs the twelve bench runs on the ECO
+netlist from two two-state starts of the block, all ones and random seed 1
+(commit 2bf0db1). All 24 passed on run r12's ECO netlist (sha256 ce6d60e5...,
+unchanged), 29.5 minutes at eight runs side by side, the slowest run 914 s
+from all ones, about seven times a run from X. The 36 runs from X on the
+synthesized, final and ECO netlists were made again in the same call and
+passed again. An all-ones run on a copy of the ECO netlist with
+egress_tdata[0] and egress_tdata[1] swapped failed at the first egress word.
+In these starts every register, latch and memory word of the block starts
+at one or at a drawn value and the block then stays in two states, so an X
+that the SRAM model assigns becomes a drawn value and shows no stale read.
+The stand-in runs the synthesized and final netlists from no two-state
+start, and no netlist from a second or third random seed, and its random
+values are drawn by the project's simulator, not by sign-off's.
+
+::
+
+   PASS: all 12 runs pass on the eco netlist from ones
+   PASS: all 12 runs pass on the eco netlist from random:1
+
+The equivalence step now runs ``scripts/spare_isolation.py`` before its
+proof. It reads the pin directions from the kit's Liberty and fails when a
+net that a spare cell drives is read by a kept cell or a port, or is also
+driven by a kept cell. On the final and ECO netlists it found 1,320 spare
+cells and 240 spare output nets, all isolated. The fault
+``spare_drives_functional_pin`` wires a spare buffer's output to a kept
+inverter's input, and the check stopped the step before the proof. A
+spare output shorted onto a kept net, which the proof passes once the
+spares are removed, also fails the check.
+
+8.3 Leakage
+-----------
+
+The table splits the leakage of the layout after the ECO at TT between
+release 2.0 and release 2.1, for the cells and with the SRAMs (12 x 128.9 uW
+from their view in the stand-in, 1,547.0 uW in sign-off). The stand-in's
+method is that of ``make power-load``: OpenSTA with the activity of the
+workload's window from the project's simulator. ``make leakage-split``
+(commit 3178232) gave release 2.1's split, and the same scripts gave
+release 2.0's on its release run's layout after the ECO. Its totals with the SRAMs
+are OpenSTA's, which sit 0.12 uW above the sum of their parts in both
+releases.
+
+.. table::
+
+   ============================================ ========== ============
+   Figure                                       Cells      With SRAMs
+   ============================================ ========== ============
+   release 2.0, sign-off's power check (r11)    116.421 uW 1,663.421 uW
+   release 2.0, the stand-in's method           116.534 uW 1,663.457 uW
+   release 2.1, the stand-in's method           139.396 uW 1,686.322 uW
+   release 2.1, the 1,320 spare cells           0.141 uW   .
+   release 2.1, every cell but the spares       139.257 uW .
+   ============================================ ========== ============
+
+Of the rise of 22.9 uW, the method accounts for 0.04 uW (cells +0.11 uW,
+SRAMs -0.20 uW, and the timer's rounding of its total +0.12 uW), the spare
+cells for 0.14 uW, and the rest of the layout for 22.7 uW. Of that rest,
+SLVT cells give 21.8 uW: the release 2.1 layout holds 10,970 SLVT cells
+against 8,621, since its final layout came into the ECO with less setup
+margin (floor 9.9 ps against 12.0 ps) and the ECO moved 9,652 SLVT cells to
+LVT against 10,718. The head buffer and the lockup latch add under 1 nW
+together. Every leakage value of the kit's TT cells holds a state condition,
+so the figures depend on the activity; with no activity at all the rise
+between the releases was 21.8 uW of cells.
+
+8.4 CI
+------
+
+``make test`` now runs its steps in two groups of two lanes (commit
+7c697b2). A CI run of commit 2bf0db1 on a clean clone with an empty home
+folder, alone on the machine, passed 28 of 28 steps in 1,161 s, against
+1,850 s for the same steps one after another in the run of commit 9753636
+(section 1). The ECO lane sets the second group at 668 s.
