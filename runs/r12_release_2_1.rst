@@ -345,7 +345,9 @@ net that a spare cell drives is read by a kept cell or a port, or is also
 driven by a kept cell. On the final and ECO netlists it found 1,320 spare
 cells and 240 spare output nets, all isolated. The fault
 ``spare_drives_functional_pin`` wires a spare buffer's output to a kept
-inverter's input, and the check stopped the step before the proof. A
+inverter's input, and the check stopped the step before the proof. A run
+of sign-off's faults check alone on ``srstrack`` (``--only faults``) then
+caught all 22 faults of that configuration, this one included. A
 spare output shorted onto a kept net, which the proof passes once the
 spares are removed, also fails the check.
 
