@@ -387,3 +387,5 @@ include mk/sram_gate_checks.mk
 include mk/root_gate_checks.mk
 include mk/netlist_bench.mk
 include mk/simulator_fault.mk
+include mk/revision.mk
+include mk/metal.mk
