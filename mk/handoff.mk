@@ -7,7 +7,10 @@
 HANDOFF_DIR    := $(OUT)/handoff
 HANDOFF_LAYOUT := odb def gds
 HANDOFF_VIEWS  := v pg.v lef ss.lib tt.lib ff.lib ss.spef ff.spef func.sdc shift.sdc spares.txt
-HANDOFF_FILES  := $(foreach suffix,$(HANDOFF_LAYOUT) $(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(LEVEL).$(suffix))
+HANDOFF_FILES  := $(foreach suffix,$(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_EXTRA),$(HANDOFF_DIR)/$(LEVEL).$(suffix))
+
+# Lists that a metal-only release adds, copied from beside its layout
+HANDOFF_EXTRA  ?=
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
@@ -15,7 +18,7 @@ handoff: $(HANDOFF_DIR)/SHA256SUMS
 # Files
 # ----------------------------------------------------------------------------
 
-$(addprefix $(HANDOFF_DIR)/$(LEVEL).,$(HANDOFF_LAYOUT)): $(HANDOFF_DIR)/%: $(HANDOFF)/%
+$(addprefix $(HANDOFF_DIR)/$(LEVEL).,$(HANDOFF_LAYOUT) $(HANDOFF_EXTRA)): $(HANDOFF_DIR)/%: $(HANDOFF)/%
 	@mkdir -p $(HANDOFF_DIR)
 	@test -s $< || { echo "FAIL: $< is missing or empty"; exit 1; }
 	cp $< $@
@@ -34,7 +37,7 @@ $(addprefix $(HANDOFF_DIR)/$(LEVEL).,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(VIEW
 
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --design $(LEVEL) \
-	  --layout $(HANDOFF) --source $(VIEWS_SOURCE) --constraints $(dir $(SDC_FUNC))
+	  --layout $(HANDOFF) --source $(VIEWS_SOURCE) --constraints $(dir $(SDC_FUNC)) --extra "$(HANDOFF_EXTRA)"
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) MANIFEST.txt > SHA256SUMS.new
 	mv $@.new $@
 	@cat $(HANDOFF_DIR)/MANIFEST.txt

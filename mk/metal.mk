@@ -2,7 +2,7 @@
 # metal.mk  Release 2.2 metal-only ECO on the release 2.1 layout
 # ----------------------------------------------------------------------------
 
-.PHONY: metal metal-start metal-masks
+.PHONY: metal metal-start metal-paths
 
 METAL_OUT     := $(OUT)/metal
 METAL_START   := $(ECO_OUT)
@@ -69,3 +69,120 @@ $(METAL_OUT)/$(LEVEL).gds: $(METAL_OUT)/$(LEVEL).def flow/lib/stream_gds.py $(SE
 	$(call logged,klayout -zz -rd setup=$(SETUP) -rd def_file=$< -rd gds_file=$@ -r flow/lib/stream_gds.py,$(METAL_OUT)/gds.log)
 
 metal: $(METAL_OUT)/$(LEVEL).gds
+
+# ----------------------------------------------------------------------------
+# Read paths of the changed bits
+# ----------------------------------------------------------------------------
+
+# Setup and hold slack to ahb_hrdata[7:0] in release 2.1 and 2.2, through
+# the old data nets and through the decode, at each corner and mode in a
+# session of its own. TT takes the SS wires, since the kit has one set of
+# extraction rules.
+METAL_PATH_RUNS := $(foreach corner,SS TT FF,$(foreach mode,func shift,$(foreach release,2.1 2.2,$(corner):$(mode):$(release))))
+
+metal-paths: $(METAL_OUT)/$(LEVEL).def
+	@mkdir -p $(METAL_OUT)/paths
+	@echo $(METAL_PATH_RUNS) | tr ' ' '\n' | xargs -P 4 -I{} sh -c ' \
+	  run={}; corner=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; release=$${rest#*:}; \
+	  folder=$$(if [ $$release = 2.1 ]; then echo $(METAL_START); else echo $(METAL_OUT); fi); \
+	  wires=$$(if [ $$corner = FF ]; then echo ff; else echo ss; fi); \
+	  name=$(METAL_OUT)/paths/$${release}_$${corner}_$${mode}; \
+	  FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) CHECK_CORNER=$$corner CHECK_DB=$$folder/$(LEVEL).odb \
+	    CHECK_SPEF=$$folder/$(LEVEL).$$wires.spef CHECK_SDC=constraints/$(LEVEL).$$mode.sdc CHECK_REPORT=$$name.rpt \
+	    $(PNR_RUN) eco/revision_paths.tcl > $$name.log 2>&1 || { echo "FAIL: $$name.log"; tail -n 5 $$name.log; exit 1; }'
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  echo "$$corner, $$mode: release 2.1, then 2.2 (ps)"; \
+	  cat $(METAL_OUT)/paths/2.1_$${corner}_$$mode.rpt $(METAL_OUT)/paths/2.2_$${corner}_$$mode.rpt; \
+	done; done | tee $(METAL_OUT)/paths.rpt
+
+# ----------------------------------------------------------------------------
+# Change list and sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-frozen metal-frozen-check metal-isolation metal-equivalence metal-equivalence-synth metal-signoff
+
+# The frozen table follows from the ECO's list of changed nets. It is
+# written here and committed, and the check holds the committed copy to
+# the layout.
+METAL_FROZEN := signoff/$(LEVEL)_metal.frozen.toml
+METAL_USED   := $(METAL_OUT)/changes.txt
+
+metal-frozen: $(METAL_OUT)/$(LEVEL).def scripts/metal_frozen.py
+	python3 scripts/metal_frozen.py $(METAL_OUT)/changed_nets.txt $(METAL_FROZEN)
+
+metal-frozen-check: $(METAL_OUT)/$(LEVEL).def scripts/metal_frozen.py
+	python3 scripts/metal_frozen.py $(METAL_OUT)/changed_nets.txt $(METAL_OUT)/frozen.toml
+	@cmp $(METAL_OUT)/frozen.toml $(METAL_FROZEN) \
+	  || { echo "FAIL: $(METAL_FROZEN) differs from the layout's, make metal-frozen writes it"; exit 1; }
+	@echo "$(METAL_FROZEN) matches the layout"
+
+# Spares that the change list does not name stay off the logic.
+metal-isolation: $(METAL_OUT)/$(LEVEL).def
+	python3 scripts/spare_isolation.py --setup $(SETUP) --used $(METAL_USED) $(METAL_OUT)/$(LEVEL).v
+
+# The ECO netlist against the patched RTL's own synthesis and against the
+# patched RTL, with the listed spares kept in the proof
+metal-equivalence-synth: $(REVISION_SYNTH)
+	$(call EQUIVALENCE_RUN,revision_synth,$(REVISION_SYNTH),,,$(REVISION_FILES),$(REVISION_SYNTH))
+
+metal-equivalence: $(REVISION_SYNTH) $(METAL_OUT)/$(LEVEL).def
+	python3 scripts/spare_isolation.py --setup $(SETUP) --used $(METAL_USED) $(METAL_OUT)/$(LEVEL).v
+	$(call EQUIVALENCE_RUN,metal,$(METAL_OUT)/$(LEVEL).v,scan_out,scan_en,$(REVISION_FILES),$(REVISION_SYNTH),$(METAL_USED))
+
+metal-signoff: metal revision-rtl
+	signoff run signoff/$(LEVEL)_metal.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_metal -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Masks and hand-off set
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-masks metal-handoff metal-handoff-timing metal-handoff-stock-timing
+
+# The masks that changed, from a layer-by-layer comparison of the GDS files
+# of release 2.1 and 2.2
+$(METAL_OUT)/$(LEVEL).masks.txt: $(METAL_OUT)/$(LEVEL).gds $(METAL_START)/$(LEVEL).gds scripts/changed_masks.py
+	python3 scripts/changed_masks.py $(METAL_START)/$(LEVEL).gds $(METAL_OUT)/$(LEVEL).gds $@.new --allowed $(METAL_MASKS)
+	mv $@.new $@
+
+metal-masks: $(METAL_OUT)/$(LEVEL).masks.txt
+
+$(METAL_OUT)/$(LEVEL).changes.txt: $(METAL_OUT)/changes.txt
+	cp $< $@
+
+# The views of release 2.1, written from the metal layout, with the change
+# list and the mask list. The spare list keeps only the free spares.
+METAL_HANDOFF      := $(METAL_OUT)/handoff
+METAL_HANDOFF_VARS := VIEWS_SOURCE=$(METAL_OUT)/$(LEVEL).odb HANDOFF=$(METAL_OUT) VIEWS=$(METAL_OUT)/views \
+                      VIEWS_WORK=$(METAL_OUT)/views_work HANDOFF_DIR=$(METAL_HANDOFF) \
+                      HANDOFF_EXTRA="changes.txt masks.txt" SPARES_USED=$(METAL_USED) \
+                      -o $(METAL_OUT)/$(LEVEL).def -o $(METAL_OUT)/$(LEVEL).gds
+
+metal-handoff: $(METAL_OUT)/$(LEVEL).gds $(METAL_OUT)/$(LEVEL).changes.txt $(METAL_OUT)/$(LEVEL).masks.txt
+	$(MAKE) handoff $(METAL_HANDOFF_VARS)
+
+metal-handoff-timing: metal-handoff
+	$(MAKE) handoff-timing $(METAL_HANDOFF_VARS)
+
+metal-handoff-stock-timing: metal-handoff
+	$(MAKE) handoff-stock-timing $(METAL_HANDOFF_VARS) CHECK_USED=$(METAL_USED)
+
+# ----------------------------------------------------------------------------
+# Netlist bench
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-netlist-bench
+
+# The patched bench's runs on the ECO netlist, from X, all ones and a random
+# start. The bench's files and runs come from the patched design file, so
+# they are handed to a second make.
+$(eval $(call netlist_bench,metal,$(METAL_OUT)/$(LEVEL).v,X,))
+$(eval $(call netlist_bench,metal_ones,$(METAL_OUT)/$(LEVEL).v,ones,$(call CHECK_SIM_START_ONES,$(LEVEL))))
+$(eval $(call netlist_bench,metal_random,$(METAL_OUT)/$(LEVEL).v,random:$(NETLIST_BENCH_SEED),$(call CHECK_SIM_START_RANDOM,$(LEVEL),$(NETLIST_BENCH_SEED))))
+
+METAL_BENCH_RUNS = $(shell python3 -c "import json; \
+                     print(' '.join(r.replace(' ', ',') for r in json.load(open('$(REVISION_DESIGN)'))['bench']['plusargs']))")
+METAL_BENCH_SETS ?= netlist-bench-metal netlist-bench-metal-ones netlist-bench-metal-random
+
+metal-netlist-bench: $(REVISION_DESIGN) $(METAL_OUT)/$(LEVEL).def
+	$(MAKE) -j $(THREADS) $(METAL_BENCH_SETS) NETLIST_BENCH_FILES="$(REVISION_BENCH_FILES)" \
+	  NETLIST_BENCH_RUNS="$(METAL_BENCH_RUNS)" -o $(METAL_OUT)/$(LEVEL).def -o $(REVISION_DESIGN)

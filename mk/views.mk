@@ -18,6 +18,9 @@ VIEWS_FILES := $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).pg.v 
 
 VIEWS_ENV := FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) VIEWS_SOURCE=$(VIEWS_SOURCE)
 
+# A metal-only release names the spares that it used, which leave the list.
+SPARES_USED ?=
+
 .PHONY: views views-check
 
 views: $(VIEWS_FILES)
@@ -29,7 +32,7 @@ views: $(VIEWS_FILES)
 # Nothing here is optimized, so the thread count stays out of the hash.
 $(VIEWS_WORK)/views.sha: $(VIEWS_SOURCE) FORCE
 	$(call stamp,$@,$(VIEWS_SOURCE) $(VIEWS_STEM).v $(VIEWS_STEM).ss.spef $(VIEWS_STEM).ff.spef \
-	  $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/views.tcl,$(PNR_VERSION))
+	  $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/views.tcl $(SPARES_USED),$(PNR_VERSION))
 
 # The timing models are written from a copy of the functional SDC without
 # set_driving_cell, because write_timing_model can count the driver of the
@@ -65,7 +68,8 @@ $(VIEWS)/$(LEVEL).%.lib: $(VIEWS_WORK)/views.sha $(VIEWS_WORK)/$(LEVEL).func.sdc
 # The spare cells of the database, for a later metal-only change
 $(VIEWS)/$(LEVEL).spares.txt: $(VIEWS_WORK)/views.sha scripts/spare_list.tcl
 	@mkdir -p $(VIEWS)
-	$(call logged,$(VIEWS_ENV) SPARES_DB=$(VIEWS_SOURCE) SPARES_LIST=$@.new $(PNR_RUN) scripts/spare_list.tcl,$(VIEWS_WORK)/spares.log)
+	$(call logged,$(VIEWS_ENV) SPARES_DB=$(VIEWS_SOURCE) SPARES_LIST=$@.new $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) \
+	  $(PNR_RUN) scripts/spare_list.tcl,$(VIEWS_WORK)/spares.log)
 	mv $@.new $@
 	@tail -n 1 $(VIEWS_WORK)/spares.log
 

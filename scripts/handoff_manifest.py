@@ -26,6 +26,12 @@ FILES = (
     ("spares.txt", "spare cells, type and place", "-",  "-",     "router, from {source}"),
 )
 
+# Lists that a metal-only release adds
+EXTRA = {
+    "changes.txt": ("spare cells used, with their tie cells", "-", "-", "{layout}/changes.txt"),
+    "masks.txt":   ("masks changed against the base release", "-", "-", "{layout}, GDS compared layer by layer"),
+}
+
 HEAD = ("file", "kind", "corner", "mode", "source")
 
 
@@ -36,11 +42,19 @@ def main():
     parser.add_argument("--layout", required=True, help="folder of the layout after the ECO")
     parser.add_argument("--source", required=True, help="database that the views were written from")
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--extra", default="", help="suffixes of the lists that a metal-only release adds")
     options = parser.parse_args()
+
+    files = list(FILES)
+    for suffix in options.extra.split():
+        if suffix not in EXTRA:
+            print(f"FAIL: no entry for the extra file {suffix}")
+            return 1
+        files.append((suffix,) + EXTRA[suffix])
 
     rows = []
     missing = []
-    for suffix, kind, corner, mode, source in FILES:
+    for suffix, kind, corner, mode, source in files:
         name = f"{options.design}.{suffix}"
         path = os.path.join(options.folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
