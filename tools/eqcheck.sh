@@ -3,7 +3,8 @@
 # eqcheck.sh  Proof of one netlist against the RTL
 # ----------------------------------------------------------------------------
 # Usage: eqcheck.sh NAME NETLIST [REMOVED_PORTS [LOW_INPUTS]]
-# The rest comes from the EQCHECK_* variables that tools/eqcheck.mk sets.
+# The rest comes from the EQCHECK_* variables that tools/eqcheck.mk sets,
+# EQCHECK_USED (a metal ECO's change list) optional.
 
 set -euo pipefail
 
@@ -89,16 +90,31 @@ for port in $removed_ports; do
   ' "$work/in/netlist.v"
 done
 
-# Spare cells hold nothing of the RTL, and leave the copy by their prefix.
+# Spare cells hold nothing of the RTL, and leave the copy by their prefix,
+# except those on the change list, which the proof must see.
 # Each instance runs from its name's line to the line that ends in ");". A
 # pattern over the whole file took 12 minutes here, so it goes line by line.
-spares=$(perl -i -ne '
-  if (!$inside && /^\s*\w+\s+\\?spare_\S*\s*\(/) { $inside = 1; $count++ }
+used=""
+if [ -n "${EQCHECK_USED:-}" ]; then
+  listing=$(python3 "$tools_dir/../scripts/spare_isolation.py" --print-used --used "$EQCHECK_USED") \
+    || fail "$listing"
+  used=$(echo "$listing" | cut -d " " -f 1)
+fi
+counts=$(USED="$used" perl -i -ne '
+  BEGIN { %used = map { $_ => 1 } split " ", $ENV{USED} }
+  if (!$inside && /^\s*\w+\s+\\?(spare_\S*?)\s*\(/) {
+    if ($used{$1}) { $kept++ } else { $inside = 1; $count++ }
+  }
   if ($inside) { $inside = !/\);\s*$/; next }
   print;
-  END { print STDERR $count + 0, "\n" }
+  END { print STDERR $count + 0, " ", $kept + 0, "\n" }
 ' "$work/in/netlist.v" 2>&1)
-echo "eqcheck $name: $spares spare cells removed from the netlist"
+read -r spares kept <<< "$counts"
+listed=$(echo $used | wc -w)
+if [ "$kept" != "$listed" ]; then
+  fail "$kept of the $listed cells of $EQCHECK_USED found in the netlist"
+fi
+echo "eqcheck $name: $spares spare cells removed from the netlist, $kept kept by the change list"
 
 # ----------------------------------------------------------------------------
 # Job
