@@ -28,8 +28,9 @@ IDLE_WINDOWS   := load idle
 # ----------------------------------------------------------------------------
 
 # $(1) is the folder, $(2) the netlist, $(3) its SPEF, $(4) the cells that
-# have a model of the project's and $(5) those models. Each netlist gets
-# its own set of rules, so two layouts can be measured side by side.
+# have a model of the project's and $(5) those models. $(6), a metal ECO's
+# change list, names the spares that count as logic. Each netlist gets its
+# own set of rules, so two layouts can be measured side by side.
 define idle_windows
 
 $(1)/cells.v: $(2) tests/scan/cells.py
@@ -64,9 +65,9 @@ $(IDLE_WINDOWS:%=$(1)/%.pins.saif): $(1)/%.pins.saif: $(1)/%.nets.saif $(2) scri
 	mv $$@.part $$@
 
 $(IDLE_WINDOWS:%=$(1)/%.power.json): $(1)/%.power.json: $(1)/%.pins.saif $(2) $(3) $(SDC_FUNC) \
-                                     $(SDC_HELPER) $(SETUP) scripts/idle_power.tcl
+                                     $(SDC_HELPER) $(SETUP) scripts/idle_power.tcl $(6)
 	rm -f $(1)/$$*.power.*
-	$$(call logged,FLOW_SETUP=$(SETUP) POWER_NETLIST=$(2) POWER_SPEF=$(3) \
+	$$(call logged,FLOW_SETUP=$(SETUP) POWER_NETLIST=$(2) POWER_SPEF=$(3) $(if $(6),POWER_USED=$(6)) \
 	  POWER_SDC=$(SDC_FUNC) POWER_SCOPE=srstrack_tb/dut POWER_ACTIVITY=$$< POWER_OUT=$(1)/$$*.power \
 	  sta -no_splash -threads 1 -exit scripts/idle_power.tcl,$(1)/$$*.sta.log)
 	test -s $$@ || { tail -n 25 $(1)/$$*.sta.log; echo "FAIL: no power report for the $$* window"; exit 1; }

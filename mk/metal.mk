@@ -186,3 +186,66 @@ METAL_BENCH_SETS ?= netlist-bench-metal netlist-bench-metal-ones netlist-bench-m
 metal-netlist-bench: $(REVISION_DESIGN) $(METAL_OUT)/$(LEVEL).def
 	$(MAKE) -j $(THREADS) $(METAL_BENCH_SETS) NETLIST_BENCH_FILES="$(REVISION_BENCH_FILES)" \
 	  NETLIST_BENCH_RUNS="$(METAL_BENCH_RUNS)" -o $(METAL_OUT)/$(LEVEL).def -o $(REVISION_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Targets of release 2.1 on the metal layout
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-check-spares metal-vt-mix metal-gated-share metal-clock-tree metal-scan-crossing \
+        metal-idle-power metal-power-load metal-static-drop
+
+# The spare plan on the metal layout, with the listed cells wired as logic
+metal-check-spares: $(METAL_OUT)/$(LEVEL).def
+	CHECK_SETUP=$(SETUP) CHECK_DEF=$(METAL_OUT)/$(LEVEL).def CHECK_USED=$(METAL_USED) \
+	  $(PNR_RUN) scripts/check_spares.tcl
+
+metal-vt-mix: $(METAL_OUT)/$(LEVEL).def
+	CHECK_DB=$(METAL_OUT)/$(LEVEL).odb CHECK_MIN_RVT=0.35 CHECK_USED=$(METAL_USED) $(PNR_RUN) scripts/vt_mix.tcl
+
+metal-gated-share: $(METAL_OUT)/$(LEVEL).def
+	CHECK_DB=$(METAL_OUT)/$(LEVEL).odb CHECK_USED=$(METAL_USED) $(PNR_RUN) scripts/gated_share.tcl
+
+metal-clock-tree: $(METAL_OUT)/$(LEVEL).def
+	@status=0; \
+	for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(FLOW_ENV) CHECK_CORNER=$$corner CHECK_DB=$(METAL_OUT)/$(LEVEL).odb \
+	    CHECK_SPEF=$(METAL_OUT)/$(LEVEL).$$lower.spef CHECK_REPORT=$(METAL_OUT)/clock_$$lower.rpt \
+	    $(PNR_RUN) scripts/routed_clock_tree.tcl > $(METAL_OUT)/clock_$$lower.log 2>&1 || status=1; \
+	  grep -E '^(core_clk|ahb_hclk|clock tree)' $(METAL_OUT)/clock_$$lower.log || tail -n 25 $(METAL_OUT)/clock_$$lower.log; \
+	done; \
+	exit $$status
+
+metal-scan-crossing: $(METAL_OUT)/$(LEVEL).def
+	@status=0; \
+	for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(FLOW_ENV) CHECK_CORNER=$$corner CHECK_DB=$(METAL_OUT)/$(LEVEL).odb CHECK_SDC=$(SDC_SHIFT) \
+	    CHECK_SPEF=$(METAL_OUT)/$(LEVEL).$$lower.spef CHECK_REPORT=$(METAL_OUT)/scan_crossing_$$lower.rpt \
+	    $(PNR_RUN) scripts/scan_crossing.tcl > $(METAL_OUT)/scan_crossing_$$lower.log 2>&1 || status=1; \
+	  grep -E '^(scan crossing|PASS|FAIL)' $(METAL_OUT)/scan_crossing_$$lower.log || tail -n 25 $(METAL_OUT)/scan_crossing_$$lower.log; \
+	done; \
+	exit $$status
+
+# Idle and full-load power of the metal netlist at TT, as for release 2.1,
+# with the listed spares counted as logic. Outside CI.
+METAL_POWER_OUT := $(BUILD)/load_metal
+METAL_IDLE_OUT  := $(BUILD)/idle_metal
+
+$(eval $(call idle_windows,$(METAL_IDLE_OUT),$(METAL_OUT)/$(LEVEL).v,$(METAL_OUT)/$(LEVEL).ss.spef,$(OWN_CELLS),$(OWN_MODELS),$(METAL_USED)))
+$(eval $(call idle_windows,$(METAL_POWER_OUT),$(METAL_OUT)/$(LEVEL).v,$(METAL_OUT)/$(LEVEL).ss.spef,$(OWN_CELLS),$(OWN_MODELS),$(METAL_USED)))
+
+metal-idle-power: $(IDLE_WINDOWS:%=$(METAL_IDLE_OUT)/%.power.json)
+	python3 scripts/idle_power.py compare --windows $(METAL_IDLE_OUT)/windows.txt --limit $(IDLE_LIMIT) \
+	  --whole-block-limit $(IDLE_LIMIT) --cell-limit-mw $(IDLE_CELLS_MW) --block-limit-mw $(IDLE_BLOCK_MW) \
+	  $(METAL_IDLE_OUT)/load.power $(METAL_IDLE_OUT)/idle.power
+
+# release 2.1 before, 2.2 after, against the goals of the metal configuration
+metal-power-load: $(POWER_ECO_OUT)/load.power.json $(METAL_POWER_OUT)/load.power.json scripts/load_power.py
+	python3 scripts/load_power.py --goals signoff/$(LEVEL)_metal.toml --windows $(METAL_POWER_OUT)/windows.txt \
+	  --before $(POWER_ECO_OUT)/load.power --after $(METAL_POWER_OUT)/load.power
+
+metal-static-drop: $(METAL_POWER_OUT)/load.power.json
+	$(MAKE) static-drop DROP_OUT=$(BUILD)/drop_metal DROP_DEF=$(METAL_OUT)/$(LEVEL).def \
+	  DROP_SPEF=$(METAL_OUT)/$(LEVEL).ss.spef DROP_ACTIVITY=$(METAL_POWER_OUT)/load.pins.saif \
+	  -o $(METAL_OUT)/$(LEVEL).def

@@ -101,14 +101,18 @@ def read_power(prefix, max_unannotated):
         raise CheckError(f"{prefix}.json: groups do not add up to the total")
     if cells <= 0.0:
         raise CheckError(f"{prefix}.json: no standard-cell power")
-    # The spares' inputs are tied, so they should only leak.
-    with open(prefix + ".spares.json") as source:
-        try:
-            spares = json.load(source)
-        except json.JSONDecodeError as error:
-            raise CheckError(f"{prefix}.spares.json: {error}")
+    # The spares' inputs are tied, so they should only leak. Spares of a
+    # metal ECO's change list are logic, and only counted here.
+    lists = {}
+    for kind in ("spares", "used"):
+        with open(f"{prefix}.{kind}.json") as source:
+            try:
+                lists[kind] = json.load(source)
+            except json.JSONDecodeError as error:
+                raise CheckError(f"{prefix}.{kind}.json: {error}")
+    spares = lists["spares"]
     return {"spares": len(spares), "spare_leakage": sum(cell["leakage"] for cell in spares),
-            "spare_total": sum(cell["total"] for cell in spares),
+            "spare_total": sum(cell["total"] for cell in spares), "used": len(lists["used"]),
             "cells": cells, "macros": macros, "total": total, "leakage": groups["Total"]["leakage"],
             "clock": groups["Clock"]["total"], "sequential": groups["Sequential"]["total"],
             "combinational": groups["Combinational"]["total"], "pins": annotated, "unannotated": unannotated}
@@ -141,10 +145,11 @@ def compare(args):
         print(f"{name:<8} {figures['clock'] * 1e3:>13.3f}  {figures['sequential'] * 1e3:>13.3f}"
               f"  {figures['combinational'] * 1e3:>14.3f}  {figures['macros'] * 1e3:>8.3f}")
 
-    print("window   spare cells  leakage mW  total mW  (in the cells' figures)")
+    print("window   spare cells  leakage mW  total mW  used spares  (in the cells' figures)")
     for name in ("load", "idle"):
         figures = power[name]
-        print(f"{name:<8} {figures['spares']:>11}  {figures['spare_leakage'] * 1e3:>10.6f}  {figures['spare_total'] * 1e3:>8.6f}")
+        print(f"{name:<8} {figures['spares']:>11}  {figures['spare_leakage'] * 1e3:>10.6f}  {figures['spare_total'] * 1e3:>8.6f}"
+              f"  {figures['used']:>11}")
 
     ratio = power["idle"]["cells"] / power["load"]["cells"]
     total_ratio = power["idle"]["total"] / power["load"]["total"]

@@ -287,6 +287,53 @@ class Netlist:
 
 
 # ----------------------------------------------------------------------------
+# Change list
+# ----------------------------------------------------------------------------
+
+USED_HEADER = ["instance", "cell", "cluster", "function"]
+USED_INSTANCE = re.compile(rf"^{SPARE_PREFIX}(\d+)_\w+$")
+USED_CELL = re.compile(r"^\w+$")
+
+
+def read_used(path):
+    """Rows of the metal ECO's change list as {instance: (cell, cluster,
+    function)}, in the list's order."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise Unreadable(f"can't read the change list: {error}")
+    used = {}
+    header = False
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        where = f"{path}:{number}"
+        fields = line.split(None, 3)
+        if not header:
+            if line.split() != USED_HEADER:
+                raise Unreadable(f"{where}: the first row must be the header '{' '.join(USED_HEADER)}'")
+            header = True
+            continue
+        if len(fields) < 4:
+            raise Unreadable(f"{where}: instance, cell, cluster and function expected, found '{line.strip()}'")
+        instance, cell, cluster, function = fields
+        named = USED_INSTANCE.match(instance)
+        if not named:
+            raise Unreadable(f"{where}: instance {instance} is not named {SPARE_PREFIX}NNN_KIND")
+        if not USED_CELL.match(cell):
+            raise Unreadable(f"{where}: cell {cell} is no master name")
+        if not cluster.isdigit() or int(cluster) != int(named.group(1)):
+            raise Unreadable(f"{where}: cluster {cluster} is not the number in {instance}")
+        if instance in used:
+            raise Unreadable(f"{where}: {instance} is listed twice")
+        used[instance] = (cell, cluster, function.strip())
+    if not header:
+        raise Unreadable(f"{path}: no header row")
+    return used
+
+
+# ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
@@ -307,14 +354,34 @@ def joined(aliases):
 
 def main():
     parser = argparse.ArgumentParser(description="Fails when a spare cell's output reaches a kept cell or a port.")
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", nargs="?")
     parser.add_argument("liberty", nargs="*")
     parser.add_argument("--setup", help="the flow's setup, whose Liberty files of the corner are read")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--allow-none", action="store_true", help="a netlist without spare cells passes")
+    parser.add_argument("--used", metavar="LIST", help="change list of the spare cells a metal ECO uses")
+    parser.add_argument("--print-used", action="store_true",
+                        help="print the instance and cell of every row of the --used list, and stop")
     args = parser.parse_args()
 
+    # The layout scripts read the change list through this option, so that
+    # one parser holds its format.
+    if args.print_used:
+        try:
+            if not args.used:
+                raise Unreadable("--print-used needs --used LIST")
+            used = read_used(args.used)
+        except Unreadable as error:
+            print(f"FAIL: {error}")
+            return 1
+        for name, (cell, _, _) in used.items():
+            print(name, cell)
+        return 0
+    if not args.netlist:
+        parser.error("the netlist is required")
+
     try:
+        used = read_used(args.used) if args.used else {}
         paths = list(args.liberty)
         if args.setup:
             paths += setup_liberty(args.setup, args.corner)
@@ -340,19 +407,31 @@ def main():
                                 f"is neither input nor output in the Liberty files")
     for master, (name, offset) in sorted(unknown.items()):
         problems.append(f"cell {master} ({name}, line {netlist.line(offset)}) is in no Liberty file")
+
+    # Listed cells
+    masters = {name: master for master, name, _, _ in netlist.instances}
+    for name, (cell, _, _) in used.items():
+        if name not in masters:
+            problems.append(f"{name} of the change list {args.used} is not in the netlist")
+        elif masters[name] != cell:
+            problems.append(f"{name} is {masters[name]} in the netlist but {cell} in the change list {args.used}")
+
     if problems:
         for problem in problems:
             print(f"FAIL: {problem}")
         print(f"spare isolation: FAIL, {args.netlist} not checked")
         return 1
 
-    # Spare outputs
+    # Spare outputs. Cells of the change list count as kept cells.
+    def spare(name):
+        return name.startswith(SPARE_PREFIX) and name not in used
+
     root = joined(netlist.aliases)
     spares = 0
     open_outputs = 0
     driven = {}
     for master, name, pins, _ in netlist.instances:
-        if not name.startswith(SPARE_PREFIX):
+        if not spare(name):
             continue
         spares += 1
         for pin, direction in library[master].items():
@@ -365,7 +444,8 @@ def main():
                 driven.setdefault(root(bit), []).append((bit, f"{name}/{pin}"))
 
     if spares == 0 and not args.allow_none:
-        print(f"FAIL: no instance named {SPARE_PREFIX}* in {args.netlist}, "
+        unlisted = "unlisted " if args.used else ""
+        print(f"FAIL: no {unlisted}instance named {SPARE_PREFIX}* in {args.netlist}, "
               f"and --allow-none is not given")
         print(f"spare isolation: FAIL, {args.netlist} not checked")
         return 1
@@ -373,7 +453,7 @@ def main():
     # Kept readers and drivers, and ports
     reached = []
     for master, name, pins, _ in netlist.instances:
-        if name.startswith(SPARE_PREFIX):
+        if spare(name):
             continue
         for pin, bits in pins.items():
             direction = library[master][pin]
@@ -396,7 +476,9 @@ def main():
         bad = len({net for net, _ in reached})
         print(f"spare isolation: FAIL, {bad} of {nets} spare output nets reach kept cells or ports ({args.netlist})")
         return 1
-    print(f"spare isolation: {spares} spare cells, {nets} output nets checked, {open_outputs} outputs open, "
+    counted = f"{spares} unused spare cells checked, {len(used)} used by the change list" if args.used \
+        else f"{spares} spare cells"
+    print(f"spare isolation: {counted}, {nets} output nets checked, {open_outputs} outputs open, "
           f"all isolated ({args.netlist})")
     return 0
 

@@ -13,6 +13,8 @@ import sys
 import tempfile
 import time
 
+from spare_isolation import Unreadable, read_used
+
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stock_timing.tcl")
 CLOCKS = ("core_clk", "ahb_hclk")
 KIT_CORNERS = {"ss": "SS", "ff": "FF"}
@@ -71,12 +73,13 @@ def hidden_folders(names):
 # Sessions
 # ----------------------------------------------------------------------------
 
-def start(work, design, mode, corner, libraries, hidden):
+def start(work, design, mode, corner, libraries, hidden, used):
     name = f"{mode}.{corner}"
     with open(os.path.join(work, f"{name}.tcl"), "w") as handle:
         handle.write(f"set design {design}\nset mode {mode}\nset corner {corner}\n")
         handle.write("set libraries {\n" + "".join(f"  {{{path}}}\n" for path in libraries) + "}\n")
         handle.write("set hidden {" + " ".join(f"{{{path}}}" for path in hidden) + "}\n")
+        handle.write("set used {" + " ".join(used) + "}\n")
         handle.write("source stock_timing.tcl\n")
 
     # Each folder is covered by an empty tmpfs in a mount namespace of the
@@ -152,6 +155,10 @@ def judge(name, sdc, lines, log):
             row[words[1]] = (int(rising), int(without))
         elif kind == "spare" and len(words) == 2:
             row["spare"] = int(words[1])
+        elif kind == "used" and len(words) == 2:
+            row["used"] = int(words[1])
+        elif kind == "used_missing" and len(words) == 2:
+            fault(f"{name}: {words[1]} of the change list is not in the netlist")
         elif kind == "unclocked_total" and len(words) == 2:
             row["unclocked"] = int(words[1])
         elif kind == "slack" and len(words) == 3:
@@ -186,13 +193,13 @@ def judge(name, sdc, lines, log):
 def write_report(path, folder, rows):
     lines = [f"Stock OpenSTA check of the hand-off set in {folder}", ""]
     head = ["mode.corner"] + [f"{clock} {part}" for clock in CLOCKS for part in ("rising", "without")] + \
-           ["unclocked", "spare", "setup_ps", "hold_ps"]
+           ["unclocked", "spare", "used", "setup_ps", "hold_ps"]
     table = [head]
     for row in rows:
         cells = [row["name"]]
         for clock in CLOCKS:
             cells += [str(value) for value in row.get(clock, ("-", "-"))]
-        cells += [str(row.get("unclocked", "-")), str(row.get("spare", "-")),
+        cells += [str(row.get("unclocked", "-")), str(row.get("spare", "-")), str(row.get("used", "-")),
                   row["slack"].get("setup", "-"), row["slack"].get("hold", "-")]
         table.append(cells)
     widths = [max(len(cells[column]) for cells in table) for column in range(len(head))]
@@ -228,6 +235,8 @@ def main():
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="ss ff")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", metavar="LIST", default=os.environ.get("CHECK_USED") or None,
+                        help="change list of the spare cells a metal ECO uses, CHECK_USED by default")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for all sessions")
     options = parser.parse_args()
 
@@ -244,6 +253,12 @@ def main():
     for corner in corners:
         if corner not in KIT_CORNERS:
             fault(f"unknown corner {corner}")
+    used = []
+    if options.used:
+        try:
+            used = list(read_used(options.used))
+        except Unreadable as error:
+            fault(str(error))
     if faults:
         return 1
 
@@ -262,7 +277,7 @@ def main():
         for name in names:
             shutil.copy(os.path.join(folder, name), work)
         shutil.copy(TCL, work)
-        sessions = [start(work, design, mode, corner, libraries[corner], hidden)
+        sessions = [start(work, design, mode, corner, libraries[corner], hidden, used)
                     for mode in modes for corner in corners]
         codes = finish(sessions, options.timeout)
 
@@ -276,7 +291,8 @@ def main():
             summary = ", ".join(f"{clock} {row[clock][0]} rising {row[clock][1]} without"
                                 for clock in CLOCKS if clock in row)
             print(f"{row['name']}: {summary or 'no sinks read'}, {row.get('unclocked', '-')} unclocked, "
-                  f"{row.get('spare', '-')} spare skipped, worst setup {row['slack'].get('setup', '-')} ps, "
+                  f"{row.get('spare', '-')} spare skipped, {row.get('used', '-')} used spare timed, "
+                  f"worst setup {row['slack'].get('setup', '-')} ps, "
                   f"hold {row['slack'].get('hold', '-')} ps, {len(row['warnings'])} SDC warnings")
         os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
         write_report(options.report, folder, rows)

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The session file that sources this one sets design, mode, corner,
-# libraries and hidden, and runs in a folder that holds the hand-off files.
+# libraries, hidden and used (the spare cells of a metal ECO's change
+# list), and runs in a folder that holds the hand-off files.
 set out [open $mode.$corner.txt w]
 
 proc emit {args} {
@@ -51,8 +52,13 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # Flip-flops, latches and macros alike. A pin without a rising transition
-# of its clock prints 'r ---:---' on every line of that clock.
+# of its clock prints 'r ---:---' on every line of that clock. Spares of
+# the change list are timed as logic.
+foreach name $used {
+  if {![llength [get_cells -quiet $name]]} { emit used_missing $name }
+}
 set spare 0
+set used_pins 0
 set unclocked 0
 set rising {}
 set missing {}
@@ -63,8 +69,11 @@ foreach clock $clocks {
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   if {[string match spare_* $name]} {
-    incr spare
-    continue
+    if {[lindex [split $name /] 0] ni $used} {
+      incr spare
+      continue
+    }
+    incr used_pins
   }
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   set seen {}
@@ -89,6 +98,7 @@ foreach pin [all_registers -clock_pins] {
 }
 dict for {clock count} $rising { emit sinks $clock $count [dict get $missing $clock] }
 emit spare $spare
+emit used $used_pins
 emit unclocked_total $unclocked
 
 # ----------------------------------------------------------------------------
