@@ -146,13 +146,15 @@ model:
 	MODEL_BUILD=$(abspath $(BUILD))/models models/run.sh
 
 # The test command of the README, which CI runs. The RTL checks run beside
-# the layout up to the finished database, and the ECO beside the checks of
+# the layout up to the finished database, and the ECOs beside the checks of
 # that database. The two lanes of a group build no stage in common.
 TEST_RTL    := unit bench mutants coverage xcheck bench-two-lanes sram-clock-edges root-gate-lockstep \
-               root-gate-idle-edges root-gate-wake
+               root-gate-idle-edges root-gate-wake revision-bench-locked revision-bench revision-synth
 TEST_LAYOUT := place check-floorplan gated-share scan-check picture cts check-clock-tree route finish \
                route-check vt-mix
-TEST_ECO    := eco eco-vt-mix eco-gated-share eco-clock-tree scan-crossing
+TEST_ECO    := eco eco-vt-mix eco-gated-share eco-clock-tree scan-crossing metal-start metal metal-frozen-check \
+               metal-isolation metal-check-spares metal-vt-mix metal-gated-share metal-paths metal-wires metal-masks \
+               metal-equivalence
 TEST_FINAL  := early equivalence
 
 test:
@@ -339,26 +341,34 @@ gated-share: $(OUT)/placed.odb
 .PHONY: signoff
 
 # Every level from a clean build to GDS, the Vt-swap ECO and the hand-off
-# set, the whole sign-off of the layout before and after the ECO, and the
+# set of release 2.1, the metal ECO and the hand-off set of release 2.2,
+# the whole sign-off of the layout before and after each ECO, and the
 # project's own checks of the targets that sign-off does not measure.
 # Runs outside CI.
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
               equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing \
               sram-clock-edges sram-clock-edges-netlist sram-gate-scan root-gate-lockstep root-gate-idle-edges \
               root-gate-wake scan-crossing handoff-stock-timing netlist-bench power-load static-drop
+METAL_CHECKS := revision-bench-locked revision-bench metal-start metal-frozen-check metal-isolation \
+                metal-equivalence-synth metal-equivalence metal-check-spares metal-vt-mix metal-gated-share \
+                metal-clock-tree metal-scan-crossing metal-paths metal-wires metal-masks metal-handoff-timing \
+                metal-handoff-stock-timing metal-netlist-bench metal-idle-power metal-power-load metal-static-drop
 
-# SIGNOFF_FLAGS=--release runs both configurations against the release
+# SIGNOFF_FLAGS=--release runs the configurations against the release
 # bars, the release-only faults included.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(OUT)
-	$(MAKE) gds eco handoff
+	$(MAKE) gds eco handoff metal metal-handoff revision-rtl revision-synth
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(LEVEL)_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_eco -j $(THREADS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL)_metal.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_metal -j $(THREADS) \
+	  $(SIGNOFF_FLAGS) || status=1; \
 	scripts/run_steps.sh "$(OWN_CHECKS)" || status=1; \
+	scripts/run_steps.sh "$(METAL_CHECKS)" || status=1; \
 	exit $$status
 
 # signoff/srstrack.power.toml is made here from the final DEF and committed

@@ -30,7 +30,18 @@
          data_valid    = address_valid;
          data_phase    = address_phase;
          address_valid = 1'b0;
-@@ -3090,6 +3099,142 @@
+@@ -2226,6 +2235,10 @@
+       settle_and_check("OVERRUN cleared");
+       slot_of(60, 0, "control end");
+       settle_and_check("control end");
++
++      // REVISION
++      deadline = deadline + 40000 * core_period;
++      revision_cases();
+     endtask
+ 
+     task abandoned_read_back(int entry);
+@@ -3090,6 +3103,148 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -66,6 +77,14 @@
 +    endtask
 +
 +    task test_revision();
++      deadline = 40000 * core_period;
++      start_up();
++      revision_cases();
++    endtask
++
++    // Also run at the end of the control test, which keeps the sign-off
++    // bench at its twelve runs.
++    task revision_cases();
 +      ahb_result_t result;
 +      ahb_result_t results [4];
 +      int          ids [4];
@@ -73,8 +92,6 @@
 +      logic [31:0] written [3];
 +      logic [11:0] unlisted [5];
 +
-+      deadline = 40000 * core_period;
-+      start_up();
 +      idle_data_checked = 1'b1;
 +
 +      // reads
@@ -173,7 +190,7 @@
      // Test selection
      // ------------------------------------------------------------------------
  
-@@ -3107,6 +3252,7 @@
+@@ -3107,6 +3262,7 @@
          "limits":            test_limits();
          "mixed":             test_mixed();
          "fabric_clock_stop": test_fabric_clock_stop();

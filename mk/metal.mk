@@ -172,15 +172,16 @@ metal-handoff-stock-timing: metal-handoff
 
 .PHONY: metal-netlist-bench
 
-# The patched bench's runs on the ECO netlist, from X, all ones and a random
-# start. The bench's files and runs come from the patched design file, so
+# The patched bench's runs on the ECO netlist, and its run of the REVISION
+# cases alone, from X, all ones and a random start. The bench's files and runs come from the patched design file, so
 # they are handed to a second make.
 $(eval $(call netlist_bench,metal,$(METAL_OUT)/$(LEVEL).v,X,))
 $(eval $(call netlist_bench,metal_ones,$(METAL_OUT)/$(LEVEL).v,ones,$(call CHECK_SIM_START_ONES,$(LEVEL))))
 $(eval $(call netlist_bench,metal_random,$(METAL_OUT)/$(LEVEL).v,random:$(NETLIST_BENCH_SEED),$(call CHECK_SIM_START_RANDOM,$(LEVEL),$(NETLIST_BENCH_SEED))))
 
 METAL_BENCH_RUNS = $(shell python3 -c "import json; \
-                     print(' '.join(r.replace(' ', ',') for r in json.load(open('$(REVISION_DESIGN)'))['bench']['plusargs']))")
+                     print(' '.join(r.replace(' ', ',') for r in json.load(open('$(REVISION_DESIGN)'))['bench']['plusargs']))") \
+                   $(firstword $(REVISION_RUNS))
 METAL_BENCH_SETS ?= netlist-bench-metal netlist-bench-metal-ones netlist-bench-metal-random
 
 metal-netlist-bench: $(REVISION_DESIGN) $(METAL_OUT)/$(LEVEL).def
@@ -249,3 +250,11 @@ metal-static-drop: $(METAL_POWER_OUT)/load.power.json
 	$(MAKE) static-drop DROP_OUT=$(BUILD)/drop_metal DROP_DEF=$(METAL_OUT)/$(LEVEL).def \
 	  DROP_SPEF=$(METAL_OUT)/$(LEVEL).ss.spef DROP_ACTIVITY=$(METAL_POWER_OUT)/load.pins.saif \
 	  -o $(METAL_OUT)/$(LEVEL).def
+
+# New wire and vias by layer, with the longest new piece and the most new
+# wire on one net, for want of antenna rules in the kit
+.PHONY: metal-wires
+
+metal-wires: $(METAL_OUT)/$(LEVEL).def eco/revision_wires.py
+	python3 eco/revision_wires.py $(METAL_START)/$(LEVEL).def $(METAL_OUT)/$(LEVEL).def \
+	  $(METAL_OUT)/changed_nets.txt | tee $(METAL_OUT)/wires.rpt

@@ -12,7 +12,7 @@ REVISION_RTL         := $(REVISION_OUT)/rtl
 REVISION_TB          := $(REVISION_OUT)/tb
 REVISION_SYNTH_OUT   := $(REVISION_OUT)/synth
 REVISION_SYNTH       := $(REVISION_SYNTH_OUT)/$(LEVEL).v
-REVISION_RUN         := +test=revision +seed=13
+REVISION_RUNS        := +test=revision,+seed=13 +test=control,+seed=6
 
 # Read once the design file exists, so that the lists follow the patches.
 # An empty list stops make, because a check would then fall back on the
@@ -40,8 +40,7 @@ $(REVISION_DESIGN): $(REVISION_OUT)/sources.sha
 	mv $(REVISION_OUT)/tree/rtl $(REVISION_RTL)
 	mv $(REVISION_OUT)/tree/tb $(REVISION_TB)
 	rmdir $(REVISION_OUT)/tree
-	python3 scripts/patched_design.py design.json $(REVISION_RTL) $@.new --bench-copy $(REVISION_TB) \
-	  --run "$(REVISION_RUN)"
+	python3 scripts/patched_design.py design.json $(REVISION_RTL) $@.new --bench-copy $(REVISION_TB)
 	mv $@.new $@
 
 revision-rtl: $(REVISION_DESIGN)
@@ -95,9 +94,7 @@ REVISION_LOCKED_RUNS = $(shell python3 -c "import json; \
 revision-bench-locked: $(REVISION_DESIGN)
 	$(call revision_runs,locked,$(BENCH_FILES),$(REVISION_LOCKED_RUNS))
 
-# the patched bench's own run of the REVISION cases
+# The patched bench's REVISION cases, in a run of their own from reset and
+# at the end of the control run, where sign-off's twelve runs meet them
 revision-bench: $(REVISION_DESIGN)
-	$(call revision_runs,patched,$(REVISION_BENCH_FILES),$(subst $(space),$(comma),$(REVISION_RUN)))
-
-empty :=
-space := $(empty) $(empty)
+	$(call revision_runs,patched,$(REVISION_BENCH_FILES),$(REVISION_RUNS))

@@ -32,7 +32,6 @@ def main():
     parser.add_argument("--source", default="rtl", help="RTL folder that the copy replaces")
     parser.add_argument("--bench-copy", help="patched copy of the bench folder")
     parser.add_argument("--bench-source", default="tb", help="bench folder that the bench copy replaces")
-    parser.add_argument("--run", action="append", default=[], help="bench plusargs added to the list")
     args = parser.parse_args()
 
     with open(args.design) as text:
@@ -48,12 +47,6 @@ def main():
     except ValueError as error:
         print(error)
         return 1
-
-    for run in args.run:
-        if run in design["bench"]["plusargs"]:
-            print(f"{run} is already a run of {args.design}")
-            return 1
-        design["bench"]["plusargs"].append(run)
 
     with open(args.output, "w") as text:
         json.dump(design, text, indent=2)
