@@ -12,7 +12,8 @@ file mkdir $eco_dir
 
 set changes_file $eco_dir/changes.txt
 set nets_file    $eco_dir/changed_nets.txt
-set kept_file    $eco_dir/kept_wires.txt
+set trim_file    $eco_dir/trim_pins.txt
+set stubs_file   $eco_dir/stubs.txt
 
 # Release 2.2. Each bit's merge gate reads the tie cell of this value.
 set revision 0x22
@@ -148,7 +149,7 @@ proc rewire {iterm net changedVar} {
 
 proc edit_step {} {
   global start_dir eco_dir design decode_gates revision data_bits spare_prefix
-  global changes_file nets_file kept_file
+  global changes_file nets_file trim_file
 
   load_libraries
   read_db $start_dir/$design.odb
@@ -259,21 +260,24 @@ proc edit_step {} {
   lappend rows [list [$decode_buffer getName] [[$decode_buffer getMaster] getName] $cluster "decode buffer, drives the merge gates"]
 
   # Merge ahead of each port buffer: Y = B | (A1 & A2), with A1 the decode,
-  # A2 the tie of the bit's value and B the old data.
+  # A2 the tie of the bit's value and B the old data. The port buffer keeps
+  # the old data net and its wire, which the merge gate now drives, and the
+  # old driver moves to a new net into B.
   dict for {bit entry} $merges {
     lassign $entry inst cluster point cost
     lassign [dict get $bits $bit] buffer input data source
     set level [expr {($revision >> $bit) & 1 ? "high" : "low"}]
     set tie [tie_net $block $cluster $level]
-    set merged [odb::dbNet_create $block revision_data_$bit]
-    dict set changed [$merged getName] new
+    set feed [odb::dbNet_create $block revision_data_$bit]
+    dict set changed [$feed getName] new
+    set driver [driver_of $data]
+    $driver disconnect
+    $driver connect $feed
+    dict set changed [$data getName] pins_removed
     rewire [$inst findITerm A1] $decode changed
     rewire [$inst findITerm A2] $tie changed
-    rewire [$inst findITerm B] $data changed
-    $input disconnect
-    dict set changed [$data getName] pins_removed
-    [$inst findITerm Y] connect $merged
-    $input connect $merged
+    rewire [$inst findITerm B] $feed changed
+    [$inst findITerm Y] connect $data
     set tie_inst [tie_cell $tie]
     lappend rows [list [$inst getName] [[$inst getMaster] getName] $cluster \
       "ahb_hrdata\[$bit\] merge ahead of [$buffer getName], value from [$tie_inst getName]"]
@@ -301,18 +305,26 @@ proc edit_step {} {
     puts $report [format "register %-16s QN net %-12s %2d loads" $name [$net getName] [expr {[llength [$net getITerms]] - 1}]]
   }
 
-  # Nets that only gained loads keep their wires, and the router joins the
-  # new pins to them. The rest are drawn anew.
+  # Every changed net keeps its wires. A net that lost a pin is trimmed
+  # after the edit, and the router joins the new pins to what is left. The
+  # trim needs the pins that stay on each such net.
   set kept {}
+  set file [open $trim_file w]
   dict for {name kind} $changed {
     set net [$block findNet $name]
-    if {$kind eq "pins_added"} {
-      lappend kept $name
-      continue
+    if {$kind ne "new"} { lappend kept $name }
+    if {$kind ne "pins_removed"} continue
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      puts $file [format "%s %s/%s %d %d %d %d" $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      puts $file [format "%s %s %d %d %d %d" $name [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
+  close $file
 
   set file [open $changes_file w]
   puts $file "# Spare cells used by the release 2.2 metal ECO, and the tie cells that they read."
@@ -325,12 +337,9 @@ proc edit_step {} {
   set file [open $nets_file w]
   foreach name [lsort [dict keys $changed]] { puts $file $name }
   close $file
-  set file [open $kept_file w]
-  foreach name [lsort $kept] { puts $file $name }
-  close $file
 
   puts $report "spare cells used: [llength [lsort -index 0 -unique $rows]]"
-  puts $report "nets changed: [dict size $changed], of which [llength $kept] keep their wires"
+  puts $report "nets changed: [dict size $changed], of which [llength $kept] keep their wires, trimmed where they lost a pin"
   close $report
 
   write_db  $eco_dir/edit.odb
@@ -345,12 +354,12 @@ proc edit_step {} {
 # layout. Here it sees only the changed nets: every other net, clock nets
 # included, is made special with its wires as special wires, so that the
 # changed nets are routed around them. Only the changed nets are spliced
-# back into the edited DEF.
+# back into the trimmed DEF.
 proc route_step {} {
-  global eco_dir nets_file kept_file metal_layers
+  global eco_dir nets_file metal_layers stubs_file
 
   load_libraries
-  read_def $eco_dir/edit.def
+  read_def $eco_dir/trimmed.def
   set block [block]
 
   set changed {}
@@ -361,10 +370,6 @@ proc route_step {} {
     lappend changed $net
   }
   close $file
-  set file [open $kept_file]
-  set kept [split [string trim [read $file]] "\n"]
-  close $file
-
   set held 0
   set shapes 0
   set shape [odb::dbShape]
@@ -392,6 +397,71 @@ proc route_step {} {
     incr held
   }
   puts "held as special wires: $held nets, $shapes shapes"
+
+  # The router draws anew a net that has wire above its top layer. Such a
+  # net keeps its wire here as special wiring, the pins that the wire
+  # reaches leave it for the session, and a pin at each open end of the
+  # wire takes their place, so that only the new pins are routed to it.
+  set ends {}
+  set reached {}
+  set file [open $stubs_file]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name kind a b c
+    if {$kind eq "reached"} {
+      lassign [split $a /] inst_name pin_name
+      dict lappend reached $name [[$block findInst $inst_name] findITerm $pin_name]
+    } else {
+      dict lappend ends $name [list $a $b $c]
+    }
+  }
+  close $file
+
+  # The via onto a pin that leaves stays out of the session's wiring, or it
+  # would short to the pin. The spliced layout keeps it.
+  dict for {name points} $ends {
+    set net [$block findNet $name]
+    set boxes {}
+    if {[dict exists $reached $name]} {
+      foreach iterm [dict get $reached $name] {
+        lappend boxes [$iterm getBBox]
+        $iterm disconnect
+        puts "stub $name: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] leaves for the route"
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set special [odb::dbSWire_create $net ROUTED]
+      $walker begin $wire
+      while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set on_pin 0
+          foreach box $boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set on_pin 1 }
+          }
+          if {$on_pin} continue
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+      odb::dbWire_destroy $wire
+    }
+    foreach point $points {
+      lassign $point layer_name x y
+      set layer [[[ord::get_db] getTech] findLayer $layer_name]
+      set half [expr {[$layer getWidth] / 2}]
+      set bterm [odb::dbBTerm_create $net "${name}_end_${x}_${y}"]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+      $bpin setPlacementStatus FIRM
+      puts "stub $name: open end on $layer_name at $x $y"
+    }
+  }
 
   set_routing_layers -signal $metal_layers -clock $metal_layers
   global_route -verbose

@@ -8,7 +8,7 @@ METAL_OUT     := $(OUT)/metal
 METAL_START   := $(ECO_OUT)
 METAL_INPUTS  := $(METAL_START)/$(LEVEL).def $(METAL_START)/$(LEVEL).odb
 METAL_SUM     := eco/release_2_1.sha256
-METAL_SCRIPTS := eco/revision.tcl scripts/splice_def_nets.py
+METAL_SCRIPTS := eco/revision.tcl eco/revision_trim.py scripts/splice_def_nets.py
 METAL_ENV     := FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) FLOW_SDC=$(SDC_FUNC) \
                  ECO_START=$(METAL_START) ECO_OUT=$(METAL_OUT)
 
@@ -44,18 +44,23 @@ metal-start: $(METAL_START)/$(LEVEL).def
 $(OUT)/metal.sha: $(METAL_START)/$(LEVEL).def FORCE
 	$(call stamp,$@,$(METAL_INPUTS) $(METAL_SUM) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) $(METAL_SCRIPTS),$(PNR_VERSION) threads $(THREADS))
 
-# The changed nets are routed in a session of their own, with every other
-# net held, and only their wires are spliced into the edited DEF.
+# Wire that a removed pin leaves open is cut back on the layers that may
+# change. The changed nets are then routed in a session of their own, with
+# every other net held, and only their wires are spliced into the trimmed
+# DEF. A net that keeps wire on another layer is routed to its open ends,
+# and the new wires are added to the kept ones.
 $(METAL_OUT)/$(LEVEL).def: $(OUT)/metal.sha
 	$(metal_start_check)
 	@mkdir -p $(METAL_OUT)
 	$(call logged,$(METAL_ENV) ECO_STEP=edit $(PNR_RUN) eco/revision.tcl,$(METAL_OUT)/edit.log)
 	@cat $(METAL_OUT)/edit.rpt
+	python3 eco/revision_trim.py $(METAL_OUT)/edit.def $(METAL_OUT)/trim_pins.txt $(METAL_OUT)/trimmed.def \
+	  --allowed $(METAL_MASKS) --stubs $(METAL_OUT)/stubs.txt
 	$(call logged,$(METAL_ENV) ECO_STEP=route $(PNR_RUN) eco/revision.tcl,$(METAL_OUT)/route.log)
 	@count=$$(grep -c 'violation type' $(METAL_OUT)/route_drc.rpt); \
 	  echo "router violations in the route session: $$count"; test $$count -eq 0
-	python3 scripts/splice_def_nets.py $(METAL_OUT)/edit.def $(METAL_OUT)/routed_changes.def \
-	  $(METAL_OUT)/changed_nets.txt $(METAL_OUT)/spliced.def
+	python3 scripts/splice_def_nets.py $(METAL_OUT)/trimmed.def $(METAL_OUT)/routed_changes.def \
+	  $(METAL_OUT)/changed_nets.txt $(METAL_OUT)/spliced.def --add $(METAL_OUT)/stubs.txt
 	$(call logged,$(METAL_ENV) ECO_STEP=finish $(PNR_RUN) eco/revision.tcl,$(METAL_OUT)/finish.log)
 	@count=$$(grep -c 'violation type' $(METAL_OUT)/check_drc.rpt); \
 	  echo "router check of the spliced layout: $$count violations"; test $$count -eq 0
@@ -141,7 +146,8 @@ metal-signoff: metal revision-rtl
 # The masks that changed, from a layer-by-layer comparison of the GDS files
 # of release 2.1 and 2.2
 $(METAL_OUT)/$(LEVEL).masks.txt: $(METAL_OUT)/$(LEVEL).gds $(METAL_START)/$(LEVEL).gds scripts/changed_masks.py
-	python3 scripts/changed_masks.py $(METAL_START)/$(LEVEL).gds $(METAL_OUT)/$(LEVEL).gds $@.new --allowed $(METAL_MASKS)
+	python3 scripts/changed_masks.py $(METAL_START)/$(LEVEL).gds $(METAL_OUT)/$(LEVEL).gds $@.new \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --allowed $(METAL_MASKS) --threads $(THREADS)
 	mv $@.new $@
 
 metal-masks: $(METAL_OUT)/$(LEVEL).masks.txt

@@ -36,13 +36,30 @@ def net_entries(path, wanted):
     return entries
 
 
+def joined(target, routed, name):
+    """The target's entry with the routed entry's wires added."""
+    start = re.search(r"\+\s*ROUTED\s", routed)
+    if not start:
+        sys.exit(f"FAIL: no routed wire for {name}")
+    wires = routed[start.end():].rstrip().rstrip(";").rstrip()
+    body = target.rstrip().rstrip(";").rstrip()
+    if re.search(r"\+\s*ROUTED\s", body):
+        return f"{body}\n      NEW {wires} ;\n"
+    return f"{body}\n      + ROUTED {wires} ;\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("target", help="DEF whose nets are replaced")
     parser.add_argument("routed", help="DEF that holds the routed nets")
     parser.add_argument("nets", help="file with one net name a line")
     parser.add_argument("output")
+    parser.add_argument("--add", help="file whose lines begin with the names of nets that keep their wires "
+                                      "in the target, the routed wires being added to them")
     args = parser.parse_args()
+    added = set()
+    if args.add:
+        added = {line.split()[0] for line in open(args.add) if line.strip()}
 
     wanted = {name for name in open(args.nets).read().split()}
     routed = net_entries(args.routed, wanted)
@@ -56,7 +73,10 @@ def main():
         if "ROUTED" not in text and pins > 1:
             sys.exit(f"FAIL: net {name} has {pins} pins and no wires in {args.routed}")
 
+    if not added <= wanted:
+        sys.exit(f"FAIL: nets to add to are not in {args.nets}: {sorted(added - wanted)[:5]}")
     replaced = set()
+    kept = []
     inside = False
     current = None
     with open(args.target) as source, open(args.output, "w") as output:
@@ -76,8 +96,14 @@ def main():
             if current is None:
                 output.write(line)
                 continue
+            if current in added:
+                kept.append(line)
             if line.rstrip().endswith(";"):
-                output.write(routed[current])
+                if current in added:
+                    output.write(joined("".join(kept), routed[current], current))
+                    kept = []
+                else:
+                    output.write(routed[current])
                 replaced.add(current)
                 current = None
 
