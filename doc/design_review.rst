@@ -316,3 +316,41 @@ specification (section 12) and the check that covers it.
      - low
      - The specification names spare cells as the one kind of cell that serves only a later repair, with that reason, and every count that sees them names their prefix ``spare_`` (specification, section 12.4)
      - the spare list in the hand-off set, make check-floorplan (count and spread, planted fault ``spares_removed_from_one_half``), the equivalence, gated-share, Vt-mix and idle-power figures
+
+6. Release 2.2 review
+=====================
+
+The REVISION register of release 2.2 (specification, section 13), built in
+metal from release 2.1's spare cells, was reviewed once before design work,
+from the requirements, the plan and the project as built. Four faults were
+shown, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - The ECO starts from a release 2.1 database that ``make signoff`` rebuilds in the same run. A run at another thread count, a router update or an edit under flow/lib gives another placement and other pins, and [frozen] then compares the ECO with that rebuild and passes, while its metal no longer fits the release 2.1 base layers. No source gives the list of changed masks
+     - high
+     - The metal stage stops unless the rebuilt start DEF has the recorded SHA-256 of the release 2.1 hand-off DEF, the ECO's scripts stand in eco/, and the changed masks come from a layer-by-layer comparison of the two GDS files (specification, sections 12.4 and 13.3)
+     - make metal-start, with a start DEF moved by one site as its planted fault ``start_def_differs``; make metal-masks and the mask list in the hand-off set
+   * - 41
+     - Spares are known by their prefix only. Once a spare AO21 drives ahb_hrdata[5]'s buffer, the isolation check fails, the equivalence step deletes the gates and leaves eight port buffers undriven, a removed tie leaves A2 floating, and the hand-off spare list offers used gates as free. The floorplan check of spare ties runs only on the placed DEF
+     - medium
+     - A change list names the used gates and the ties that they read, every spare-aware step takes "used" from it, and the spare section of the floorplan check runs on the ECO database (specification, section 13.4)
+     - make metal-isolation with the planted faults ``used_spare_unlisted`` and ``used_tie_unlisted``, make metal-equivalence (used spares kept), make metal-check-spares, the spare list of the release 2.2 hand-off set
+   * - 42
+     - [frozen] as first planned held M1 and M5 to M9 only, so a neighbour or a clock net could be routed again on M2 to M4 and still pass, with core skew at 49.8 ps against 60 ps
+     - low
+     - Every layer is held, ``except`` names only the change list's nets, a goal caps nets_rerouted, and clock nets are held in the route session (specification, section 13.3)
+     - sign-off's frozen check and the nets_rerouted goal of signoff/srstrack_metal.toml, with a spare moved by one site as its planted fault ``spare_moved_one_site``; make metal-frozen-check
+   * - 43
+     - The plan claimed antenna rules met by a layer jump, but the kit has no antenna data (sign-off's antenna check had nothing to judge in run r12), and a jump from M3 or M4 would need a held layer
+     - low
+     - The record states that the antenna check has nothing to judge in this kit and gives the longest new run into a gate input on each layer
+     - the run record of release 2.2 (make metal-wires)

@@ -390,7 +390,16 @@ otherwise. An ERROR response has two cycles, the first with ahb_hreadyout low.
    0x00C   COUNTS      RO    [15:0] DROPPED; [31:16] WALKS
    0x010   RB_ENTRY    RW    [9:0] entry; a write starts a read-back
    0x020   RB_DATA0-9  RO    0x020 to 0x044: state bits 191:0, then accumulator bits 127:0
+   0x0FC   REVISION    RO    [3:0] MINOR, [7:4] MAJOR of the release; 0x22 in release 2.2
    ======= =========== ===== ===================================================================
+
+REVISION was added in release 2.2. In release 2.1 and earlier 0x0FC is
+unlisted and reads zero, so a zero there means release 2.1 or earlier. The
+value is fixed in the layout and held in no register, so it reads the same
+while core_rst_n is low and in the first read data phase after either reset
+ends. A write is ignored with an OKAY
+response, and an access of another size or alignment gets ERROR, as at
+every address.
 
 STATUS holds the following fields.
 

@@ -1180,22 +1180,33 @@ The equivalence check removes the cells named ``spare_*`` from the netlist
 that it proves, the gated share and the Vt mix leave them out of their
 counts and print them apart, and the idle power counts their leakage in the
 cells' figure and prints it. ``srstrack.spares.txt`` in the hand-off set
-lists every spare cell with its type, place and cluster.
+lists every spare cell with its type, place and cluster. Once a change uses
+spares, the prefix no longer tells a free spare from a used one, so every
+one of these steps then reads the change's list (section 13.4).
 
 A metal-only change follows these steps:
 
-1. The RTL is changed and synthesized again, and the change is found in the
-   new netlist.
-2. The change is made on the routed database with spare cells near the
-   logic that it touches. Their pins leave the tie nets, which lose their
-   keep flag first, and are joined to the nets of the change.
-3. Only the changed nets are routed again, incrementally. Cells, their
-   places, M1, the power grid (M1, M2, M8 and M9) and fill stay as they are.
-   V1 to V6 and M2 to M7 may change.
-4. The equivalence check proves the new netlist against the changed RTL, and
-   sign-off runs with a frozen table that keeps the base layers, the outline
-   and the pins of the layout before the change, and lets only the signal
-   layers above change.
+1. The RTL is changed by a patch that make applies to a copy, which is
+   synthesized again, and the change is found in the new netlist.
+2. The change starts only from a rebuilt database whose DEF has the
+   recorded SHA-256 of the hand-off DEF that the chip's base layers were
+   made from. Another thread count, router version or flow library gives
+   other places and pins, and the frozen check would then compare the
+   change with that rebuild and pass.
+3. The change is made on that database with spare cells near the logic
+   that it touches. Their pins leave the tie nets, which lose their keep
+   flag first, and are joined to the nets of the change. No instance is
+   added, removed, moved, resized or swapped to another Vt. The change
+   list names every used gate and every tie cell that a used gate reads.
+4. The changed nets are routed in a session of their own from the DEF, with
+   every other net, clock nets included, held as special wiring, and only
+   their wires are spliced into the changed DEF. The masks that changed
+   come from a layer-by-layer comparison of the two GDS files.
+5. The equivalence check proves the new netlist against the changed RTL
+   with the used spares kept, and sign-off runs with a frozen table that
+   keeps the base layers, ports, pins, outline, clock tree and every
+   routing and via layer, except on the nets of the change list, and caps
+   the count of rerouted nets.
 
 12.5 Layout and verification
 ----------------------------
@@ -1244,3 +1255,198 @@ following, measured on the layout after the Vt-swap ECO.
                                                     core, tied off, in no chain, listed in the
                                                     hand-off set
    ================================================ ==================================================
+
+13. Release 2.2: REVISION register in metal
+===========================================
+
+Software cannot tell the releases apart, although they differ where a
+driver can see it (the SRAM clock gates, the root gate, the status copy
+after a stopped fabric clock), because every register reads the same in
+all of them. Release 2.2 adds a read-only REVISION register (section 5 of
+the interface document). The chip is built on release 2.1's base layers,
+so the change is made in metal alone from the spare cells of section 12.4,
+by the procedure given there. It is the first use of the spare plan.
+
+13.1 Change
+-----------
+
+REVISION stands at byte address 0x0FC (word address 0x03F) and reads
+0x0000_0022. 0x0FC is an address that the locked testbench does not read
+as unlisted (it reads 0x014, 0x018, 0x01C, 0x048, 0x04C, 0x100, 0x800 and
+0xFFC). The RTL change adds one arm to the read multiplexer of ``ahb_regs``
+(``eco/revision.patch``), and the bench's REVISION cases are a patch too
+(``eco/revision_bench.patch``). make applies both to copies, so the release
+2.1 RTL, scripts, constraints and locked bench stay as they are and still
+rebuild release 2.1.
+
+The decode takes all ten bits of the registered word address and the data
+phase's valid and write registers, since 0xFFC shares bits 5:0 with
+0x03F, and so REVISION reads zero in write data phases and idle cycles as
+every register does. The registers drive only QN, so an address bit of one
+reads low. The patched RTL's synthesis makes the decode a twelve-input AND
+of those outputs, merged into bits 7:0 of the read data. The ECO maps it
+onto spare gates as the following table gives.
+
+.. table::
+
+   ============ ===== ========================================= =====================
+   Net          Gate  Inputs                                    Spare
+   ============ ===== ========================================= =====================
+   address_1_0  NOR2  data_address[0], [1] (QN)                spare_042_nor2_0
+   address_3_2  NOR2  data_address[2], [3] (QN)                spare_042_nor2_1
+   address_5_4  NOR2  data_address[4], [5] (QN)                spare_037_nor2_0
+   address_7_6  NAND2 data_address[6], [7] (QN)                spare_042_nand2_1
+   address_9_8  NAND2 data_address[8], [9] (QN)                spare_042_nand2_0
+   valid_7_6    NOR2  data_valid (QN), address_7_6              spare_035_nor2_1
+   read_5_4     NAND2 data_write (QN), address_5_4              spare_037_nand2_1
+   read_9_4     NOR2  address_9_8, read_5_4                     spare_037_nor2_1
+   low_half     NAND2 address_1_0, address_3_2                  spare_048_nand2_1
+   high_half    NAND2 valid_7_6, read_9_4                       spare_037_nand2_0
+   hit          NOR2  low_half, high_half                       spare_048_nor2_0
+   decode       BUF   hit                                       spare_042_buf
+   ============ ===== ========================================= =====================
+
+Each bit passes through a spare AO21 ahead of its port's existing output
+buffer, with A1 on the decode, A2 on a spare tie cell of its own cluster
+and B on the old data, so the port keeps its BUFx6f or BUFx3 driver (an x1
+spare at the port would miss the output slew limit). The port buffer keeps
+its data net and wire, which the AO21 now drives, and the old driver moves
+to a new net into B. The bit's value
+is the tie that A2 reads: TIEHI for bits 1 and 5, TIELO for the others. A
+later revision changes only which tie each bit reads, one short wire per
+bit, and the decode stays.
+
+13.2 Choice of spares
+---------------------
+
+The spares are chosen by script from the free ones by distance and load.
+The merges are taken first: the cost of a bit is the wire from its data
+net's driver to the AO21 and on to its port buffer, and the cheapest free
+pair of bit and AO21 is taken until every bit has one. The AHB-Lite port
+buffers stand within 3 um of each other at the south edge, near x = 79 um,
+so the eight AO21 come from the eight clusters nearest them (037, 042,
+048, 035, 038, 030, 043 and 054, 5 to 25 um away), at an estimated 4 to
+56 um of wire per bit. Each decode gate then takes the free NAND2 or NOR2
+nearest the middle of its inputs, from the registers outward, which puts
+the tree in clusters 037, 042, 035 and 048, 4 to 11 um from its inputs.
+The decode buffer is the free BUFx2 nearest the middle of the merges. Every
+decode gate has one load, the buffer eight, and each of the twelve
+registers one more than before.
+
+13.3 Metal-only procedure
+-------------------------
+
+``make metal`` runs the procedure of section 12.4 as a scripted stage on
+the database after the Vt-swap ECO (``eco/revision.tcl``):
+
+1. Start. The stage stops unless the rebuilt DEF has the SHA-256 of the
+   release 2.1 hand-off DEF of run r12, recorded in
+   ``eco/release_2_1.sha256``. The tool versions of that run are given in
+   tools/README.rst.
+2. Edit. The 28 spares are wired in place. No instance is added, removed,
+   moved, resized or swapped, fill, taps and ties included. The edit writes
+   the change list (``changes.txt``) and the list of the 52 changed nets:
+   20 new nets, the 8 data nets, the 12 register outputs, which gain a
+   load, and the 12 tie nets that lost or gained a pin. Every changed net
+   keeps its wire.
+3. Trim. Wire that a removed pin leaves open is cut back, piece by piece,
+   as long as the piece lies on M2 to M4 or V1 to V3 (``eco/revision_trim.py``).
+   Wire on other layers stays, with what holds it.
+4. Route. In a session of its own, read from the trimmed DEF, every other
+   net, clock nets included, is made special and its wires become special
+   wiring, and the changed nets are routed on M2 to M4. The router draws
+   anew any net that has wire above its top layer. Bit 1's data net runs on
+   M5 in release 2.1, so in the session its kept wire is held as special
+   wiring, the port buffer's pin, which that wire reaches, leaves the net,
+   and a pin at the wire's open end on M4 takes its place. The merge gate's
+   output is then routed to that end.
+5. Splice and finish. The changed nets' wires are spliced into the trimmed
+   DEF, and for bit 1's data net added to its kept wire. The spliced DEF
+   gives the database, netlist and parasitics, and the router's check of
+   the whole layout must find no violation.
+6. Masks. The release 2.2 GDS is compared with release 2.1's layer by
+   layer, and the layouts of the cells cell by cell
+   (``scripts/changed_masks.py``). The list of changed masks must hold only
+   M2 to M4 and V1 to V3.
+
+No cell can be resized or added, so timing, slew and capacitance rest on
+the choice of spares and on the wiring. The kit has no antenna rules, so
+sign-off's antenna check has nothing to judge. The record gives the
+longest new piece of wire and the most new wire on one net for each layer
+instead.
+
+13.4 Change list
+----------------
+
+The change list names every used spare gate and every spare tie cell that
+a used gate reads, with its cell, cluster and function. Every step that
+knows spares takes "used" from it and not from the prefix alone: the
+isolation check and the removal of spares ahead of the equivalence proof,
+the hand-off spare list, which keeps only the free spares, the Vt-mix,
+gated-share and idle figures, which count the used spares as logic, and
+the stock timer. The spare section of the floorplan check
+(``scripts/check_spares.tcl``) runs on the metal layout with the listed
+cells excepted from its wiring rules. Two planted faults fail the
+isolation check: a used gate left off the list, and a used gate's tie cell
+left off the list.
+
+13.5 Verification
+-----------------
+
+The checks of the release are listed in the following table. Sign-off runs
+``signoff/srstrack_metal.toml``, whose frozen table holds the base layers,
+ports, pins, outline, clock tree and every routing and via layer of the
+release 2.1 hand-off DEF, except on the 52 changed nets, and caps the count
+of rerouted nets at 52. Its goals keep release 2.1's cell area, cell count,
+leakage and power.
+
+.. table::
+
+   ============================== ===============================================================
+   Check (make target)            What it shows
+   ============================== ===============================================================
+   revision-bench-locked          the locked bench's twelve runs, unchanged, on the patched RTL
+   revision-bench                 the REVISION cases: a read, a write then a read, halfword,
+                                  byte and misaligned accesses (ERROR), 0x0F8, 0x100 and the
+                                  aliases of 0x0FC above bit 7 (zero), a read during core reset
+                                  and in the first cycle after each reset ends
+   metal-start                    the start DEF is release 2.1's, by checksum
+   metal-frozen-check             the committed frozen table follows the ECO's changed nets
+   metal-isolation                free spares reach no kept cell or port, with the change list
+   metal-equivalence              the metal netlist against the patched RTL, used spares kept
+   metal-check-spares             the spare plan on the metal layout, listed cells excepted
+   metal-paths                    setup and hold to ahb_hrdata[7:0] through the old data nets
+                                  and through the decode, at SS, TT and FF in both modes
+   metal-wires                    new wire and vias by layer
+   metal-masks                    the masks that changed, from the two GDS files
+   metal-netlist-bench            the patched bench's runs on the metal netlist from X, all
+                                  ones and a random start
+   ============================== ===============================================================
+
+The new paths run on ahb_hclk from the address-phase and data-phase
+registers to ahb_hrdata[7:0], inside the AHB-Lite budget (900 ps outside
+the block at 2 ns). The timer sees them only on bits 1 and 5, since the
+tie cells hold A2 low on the others. The merge gate also lengthens the
+existing read paths of the eight bits. In shift the new gates stand
+between scan flip-flops and ports only, so no chain changes.
+
+13.6 Targets
+------------
+
+The targets of release 2.2 are those of release 2.1 (section 12.6), as
+measured in run r12, on the release 2.2 layout, and the following.
+
+.. table::
+
+   ========================= ==================================================================
+   Target                    Limit
+   ========================= ==================================================================
+   REVISION                  0x0000_0022 at 0x0FC; a write ignored; ERROR cases as at every
+                             address; every other address unchanged
+   start of the ECO          the release 2.1 hand-off DEF, by checksum
+   base layers and wiring    no instance added, removed, moved, resized or swapped; no wire
+                             changed but on the change list's nets
+   masks changed             M2 to M4 and V1 to V3 at most, from the GDS comparison
+   cells used                spare cells only, listed with their tie cells; free spares
+                             isolated
+   ========================= ==================================================================

@@ -52,7 +52,7 @@ proc worst {kind net port} {
 # B input, whose A1 input carries the decode. In release 2.1 it feeds the
 # port buffer.
 set report [open $out w]
-puts $report [format "%-14s %-12s %-10s %10s %10s %10s %10s" port data_net merge \
+puts $report [format "%-14s %-16s %-16s %10s %10s %10s %10s" port data_net merge \
   setup_old setup_new hold_old hold_new]
 for {set bit 0} {$bit < 8} {incr bit} {
   set port "ahb_hrdata\[$bit\]"
@@ -72,7 +72,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lappend row [expr {$decode eq "" ? "none" : [worst max [$decode getName] $port]}]
   lappend row [worst min [$data getName] $port]
   lappend row [expr {$decode eq "" ? "none" : [worst min [$decode getName] $port]}]
-  puts $report [format "%-14s %-12s %-10s %10s %10s %10s %10s" {*}$row]
+  puts $report [format "%-14s %-16s %-16s %10s %10s %10s %10s" {*}$row]
 }
 close $report
 
