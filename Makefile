@@ -40,6 +40,17 @@ define stamp
 	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
+# A layout stage repeats exactly only at one thread count, and the release
+# 2.2 metal stage starts only from the layout built at that count. A stage's
+# stamp stops before it is written at another count, so a check run with
+# fewer threads never rebuilds the layout. Name a stage's output with -o to
+# use it at another count.
+LAYOUT_THREADS := 8
+define pinned_threads
+	@test "$(THREADS)" = "$(LAYOUT_THREADS)" || { echo "FAIL: $@ is a layout stage's stamp, written only at \
+	THREADS=$(LAYOUT_THREADS), not $(THREADS)"; exit 1; }
+endef
+
 # The log's last lines are shown when a step fails.
 define logged
 	$(1) > $(2) 2>&1 || { tail -n 25 $(2); exit 1; }
@@ -78,6 +89,7 @@ FLOW_ENV := FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) FLOW_SDC=$(SDC_FUNC) \
             FLOW_UNITS=$(OUT)/unit_members.tsv
 
 $(OUT)/floorplan.sha: $(SYNTH_OUT)/$(LEVEL).v FORCE
+	$(pinned_threads)
 	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/floorplan.tcl,$(PNR_VERSION) threads $(THREADS))
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.sha
@@ -93,6 +105,7 @@ $(OUT)/unit_members.tsv: $(OUT)/floorplan.odb scripts/unit_placement.py
 	mv $@.new $@
 
 $(OUT)/place.sha: $(OUT)/floorplan.odb $(OUT)/unit_members.tsv FORCE
+	$(pinned_threads)
 	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/place.tcl $(wildcard $(PNR_HOOKS)/*.tcl),$(PNR_VERSION) threads $(THREADS))
 
 $(OUT)/placed.odb: $(OUT)/place.sha
@@ -272,6 +285,7 @@ equivalence-synth: $(SYNTH_OUT)/$(LEVEL).v
 .PHONY: cts route finish gds picture-final check-clock-tree
 
 $(OUT)/cts.sha: $(OUT)/placed.odb FORCE
+	$(pinned_threads)
 	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/clock.tcl,$(PNR_VERSION) threads $(THREADS))
 
 $(OUT)/cts.odb: $(OUT)/cts.sha
@@ -281,6 +295,7 @@ $(OUT)/cts.odb: $(OUT)/cts.sha
 cts: $(OUT)/cts.odb
 
 $(OUT)/route.sha: $(OUT)/cts.odb FORCE
+	$(pinned_threads)
 	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/route.tcl,$(PNR_VERSION) threads $(THREADS))
 
 $(OUT)/routed.odb: $(OUT)/route.sha
@@ -290,6 +305,7 @@ $(OUT)/routed.odb: $(OUT)/route.sha
 route: $(OUT)/routed.odb
 
 $(OUT)/finish.sha: $(OUT)/routed.odb FORCE
+	$(pinned_threads)
 	$(call stamp,$@,$(filter-out FORCE,$^) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) flow/$(LEVEL)/finish.tcl,$(PNR_VERSION) threads $(THREADS))
 
 $(FINAL)/$(LEVEL).def: $(OUT)/finish.sha

@@ -14,6 +14,7 @@ ECO_ENV   := FLOW_BUILD=$(OUT) FLOW_SETUP=$(SETUP) FLOW_SDC=$(SDC_FUNC) \
 # ----------------------------------------------------------------------------
 
 $(OUT)/eco.sha: $(FINAL)/$(LEVEL).def FORCE
+	$(pinned_threads)
 	$(call stamp,$@,$(ECO_VIEWS) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) eco/vt_swap.tcl,$(PNR_VERSION) threads $(THREADS))
 
 # Setup is swapped at SS, hold is checked at FF and the result is timed at

@@ -42,6 +42,7 @@ metal-start: $(METAL_START)/$(LEVEL).def
 # ----------------------------------------------------------------------------
 
 $(OUT)/metal.sha: $(METAL_START)/$(LEVEL).def FORCE
+	$(pinned_threads)
 	$(call stamp,$@,$(METAL_INPUTS) $(METAL_SUM) $(SDC_FUNC) $(SDC_HELPER) $(SETUP) $(FLOW_LIB) $(METAL_SCRIPTS),$(PNR_VERSION) threads $(THREADS))
 
 # Wire that a removed pin leaves open is cut back on the layers that may
@@ -264,3 +265,13 @@ metal-static-drop: $(METAL_POWER_OUT)/load.power.json
 metal-wires: $(METAL_OUT)/$(LEVEL).def eco/revision_wires.py
 	python3 eco/revision_wires.py $(METAL_START)/$(LEVEL).def $(METAL_OUT)/$(LEVEL).def \
 	  $(METAL_OUT)/changed_nets.txt | tee $(METAL_OUT)/wires.rpt
+
+# doc/figures/revision.png is made here and committed. Highlights are drawn
+# only by the viewer's own window, so it runs offscreen.
+.PHONY: metal-figure
+
+metal-figure: $(METAL_OUT)/$(LEVEL).def eco/revision_picture.tcl
+	$(call logged,FLOW_SETUP=$(SETUP) PICTURE_DEF=$(METAL_OUT)/$(LEVEL).def PICTURE_PNG=doc/figures/revision.png \
+	  PICTURE_CHANGES=$(METAL_OUT)/changes.txt PICTURE_NETS=$(METAL_OUT)/changed_nets.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit eco/revision_picture.tcl,$(METAL_OUT)/picture.log)
+	@grep '^highlight' $(METAL_OUT)/picture.log
