@@ -42,6 +42,25 @@ srstrack_eco,setup_slack_ns,0.015397
 srstrack_eco,synth_cells,59287
 srstrack_eco,timed_endpoints,54906
 srstrack_eco,wire_length_um,717556
+srstrack_metal,bench_holdoff_decision_cycles,0
+srstrack_metal,bench_idle_end_ns,14266
+srstrack_metal,bench_idle_start_ns,11998
+srstrack_metal,bench_ingress_cycles,2046
+srstrack_metal,bench_load_end_ns,11926
+srstrack_metal,bench_load_start_ns,9001
+srstrack_metal,bench_walk_cycles,2079
+srstrack_metal,bench_writeback_cycles,14
+srstrack_metal,cell_area_um2,11750.3
+srstrack_metal,core_area_um2,17097.4
+srstrack_metal,die_area_um2,39251.5
+srstrack_metal,excepted_endpoints,1606
+srstrack_metal,exceptions,10
+srstrack_metal,hold_slack_ns,0.007648
+srstrack_metal,max_delays_ns,11.418
+srstrack_metal,period_ns,0.709
+srstrack_metal,setup_slack_ns,0.015397
+srstrack_metal,synth_cells,58721
+srstrack_metal,wire_length_um,718010
 srstrack_sram_gate,bench_holdoff_decision_cycles,0
 srstrack_sram_gate,bench_idle_end_ns,14266
 srstrack_sram_gate,bench_idle_start_ns,11998
