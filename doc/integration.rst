@@ -389,6 +389,37 @@ options. ``tests/simulator_fault`` holds a 50-line reduction (``make
 simulator-fault``), and the project's simulator runs the same netlists and
 bench without the fault.
 
+6.7 Release 2.2
+---------------
+
+Release 2.2 is release 2.1 with a read-only REVISION register at 0x0FC
+(interface, section 5), made in metal alone: its base layers are release
+2.1's, and only M2, V1, V2, M3, V3 and M4 differ (specification, section
+13). A chip built on release 2.1's base layers takes release 2.2 by those
+six masks. ``make metal-handoff`` collects its set in
+``build/srstrack/metal/handoff`` from the metal layout
+(``build/srstrack/metal``), with the files of section 6.1 and two more,
+listed in the following table. ``srstrack.spares.txt`` then lists only the
+1,292 spares that stay free.
+
+.. table::
+
+   ===================== ===================================== ===============================================
+   File                  Kind                                  Source
+   ===================== ===================================== ===============================================
+   srstrack.changes.txt  spare cells used, with their tie      the metal stage's change list: instance, cell,
+                         cells                                 cluster and function of each of the 28 cells
+   srstrack.masks.txt    masks changed against release 2.1     the two GDS files compared layer by layer, and
+                                                               their cell layouts cell by cell
+   ===================== ===================================== ===============================================
+
+The merge gates lengthen the read paths to ahb_hrdata[7:0] by up to
+131.6 ps at SS, which leaves +196.2 ps inside the AHB-Lite budget, and the
+new paths from the address and data-phase registers have +353.7 ps. Every
+other port's timing is as in release 2.1. Release 2.2 is not signed off,
+for the tool rows of section 6.6, and the same stand-ins pass on it
+(runs/r13_release_2_2.rst).
+
 7. Port timing of the models
 ============================
 
