@@ -248,6 +248,11 @@ listed below.
                                   minutes at six side by side, beside sign-off)
    ============================== ===============================================================
 
+A CI run of commit dc7f4af on a clean clone with an empty home folder
+passed 42 of 42 steps in 1,384 s. It rebuilt the layout, found the start
+DEF's checksum equal to release 2.1's and built a metal DEF and netlist
+byte for byte equal to this run's.
+
 9. Not checked or not met
 =========================
 
