@@ -46,6 +46,7 @@ module cdc (
   input  logic   [9:0] core_status_slot,
   input  logic  [15:0] core_status_dropped,
   input  logic  [15:0] core_status_walks,
+  output logic         core_fabric_reset,
   output logic         core_wake,
   output logic         core_readback_open
 );
@@ -55,22 +56,55 @@ module cdc (
   // ==========================================================================
 
   // Every crossing is a toggle request with its data held in a launch
-  // register until the other side answers. A receiver loads data only when
-  // its own half is out of reset. A reset input changes at least one source
-  // cycle before the toggle registers that it clears, and both pass through
-  // synchronizers of the same depth, so the clearing of a toggle is never
-  // taken for a transfer.
+  // register until the other side answers. Both halves of every crossing are
+  // cleared together by either reset, and the core half leaves reset only
+  // after the fabric half, so that neither half takes the other's clearing
+  // for a transfer and no request from before a reset is taken after it.
+  //
+  // The fabric reset reaches the core half through a synchronizer on the
+  // always-running core clock. A core reset is held on the core side as a
+  // reset request until the fabric half has answered it, because ahb_hclk
+  // may be stopped or slow while core_rst_n is low. The fabric half is
+  // cleared while it sees the request, and its answer is the synchronized
+  // request itself, which the core half also waits out. Each signal that
+  // clears a half changes at least one source cycle before the toggle
+  // registers that it clears, and both pass through synchronizers of the
+  // same depth, so the clearing of a toggle is never taken for a transfer.
 
-  logic core_seen_n;
+  logic core_reset_held;
+  logic core_reset_request;
+  logic core_reset_seen;
+  logic fabric_answer_seen;
   logic fabric_seen_n;
   logic fabric_half_n;
   logic core_half_n;
 
+  // Set by core_rst_n and cleared once the fabric half has answered, which
+  // happens while core_rst_n is low unless ahb_hclk is stopped or slow.
+  always_ff @(posedge core_always_on_clk) begin
+    if (!core_rst_n) begin
+      core_reset_held <= 1'b1;
+    end else if (fabric_answer_seen) begin
+      core_reset_held <= 1'b0;
+    end
+  end
+
+  // The reset input itself is in the request, so the fabric half sees the
+  // reset no later than the clearing of the core half's toggles.
+  assign core_reset_request = !core_rst_n || core_reset_held;
+
   synchronizer core_reset_sync (
     .clk      (ahb_hclk),
     .rst_n    (1'b1),
-    .data_in  (core_rst_n),
-    .data_out (core_seen_n)
+    .data_in  (core_reset_request),
+    .data_out (core_reset_seen)
+  );
+
+  synchronizer fabric_answer_sync (
+    .clk      (core_always_on_clk),
+    .rst_n    (1'b1),
+    .data_in  (core_reset_seen),
+    .data_out (fabric_answer_seen)
   );
 
   synchronizer fabric_reset_sync (
@@ -80,9 +114,10 @@ module cdc (
     .data_out (fabric_seen_n)
   );
 
-  assign fabric_half_n = ahb_hresetn && core_seen_n;
-  assign core_half_n   = core_rst_n && fabric_seen_n;
-  assign core_reset    = !core_seen_n;
+  assign fabric_half_n     = ahb_hresetn && !core_reset_seen;
+  assign core_half_n       = core_rst_n && fabric_seen_n && !core_reset_held && !fabric_answer_seen;
+  assign core_reset        = core_reset_seen;
+  assign core_fabric_reset = !fabric_seen_n;
 
   // ==========================================================================
   // Control word, fabric to core
@@ -315,7 +350,10 @@ module cdc (
 
   // Only second synchronizer stages and core-side state form the wake term,
   // since a first stage may still be resolving when the gate's latch closes.
-  assign core_wake = !core_half_n
+  // A core reset request held for a stopped ahb_hclk does not wake: the
+  // core half was cleared while core_rst_n was low, and the fabric's answer
+  // wakes it.
+  assign core_wake = !core_rst_n || !fabric_seen_n || fabric_answer_seen
                      || (control_request_seen != control_acknowledge)
                      || (readback_request_seen != readback_request_last);
 

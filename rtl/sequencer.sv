@@ -18,6 +18,7 @@ module sequencer #(
   input  logic                  control_load_request,
   input  logic            [9:0] control_load_value,
   input  logic                  control_overrun_clear,
+  input  logic                  fabric_reset,
 
   input  logic                  estimate_valid,
   input  logic            [9:0] estimate_entry,
@@ -183,6 +184,8 @@ module sequencer #(
   // --------------------------------------------------------------------------
 
   logic       idle;
+  logic       control_wait;
+  logic       control_wait_next;
   logic       closing;
   logic       drain_done;
   logic       walk_done;
@@ -195,7 +198,7 @@ module sequencer #(
   logic [3:0] k_active_next;
 
   assign idle       = !sweeping && !draining && !walking;
-  assign closing    = strobe_captured && idle;
+  assign closing    = strobe_captured && idle && !control_wait;
   assign drain_done = draining && !ingress_holding && !any_in_flight;
   assign walk_done  = issue_walk && (walk_entry == 10'd1023);
 
@@ -208,16 +211,30 @@ module sequencer #(
     walking_next       = (walking && !walk_done) || (drain_done && enable_latest);
     enable_active_next = enable_active;
     k_active_next      = k_active;
-    if (drain_done || (sweeping && control_received)) begin
+    if (drain_done || ((sweeping || control_wait) && control_received)) begin
       enable_active_next = enable_latest;
       k_active_next      = k_latest;
+    end
+  end
+
+  // After core_rst_n the core waits for the control word that the fabric
+  // side sends again, and takes it at once, so that it never runs with an
+  // ENABLE or K that CTRL does not hold. The fabric reset ends the wait,
+  // since CTRL then holds the values that core_rst_n gave.
+  assign control_wait_next = control_wait && !control_received && !fabric_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_wait <= 1'b1;
+    end else begin
+      control_wait <= control_wait_next;
     end
   end
 
   // The port stays closed for the cycle after the last walk issue, which
   // keeps the issue decision off the ready register.
   assign ingress_open_next = !sweeping_next && !draining_next && !walking && !(drain_done && enable_latest)
-                             && enable_active_next;
+                             && !control_wait_next && enable_active_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,10 +272,16 @@ module sequencer #(
   logic       load_pending;
   logic [9:0] load_value;
 
+  // The fabric reset drops a word that has been received but has not taken
+  // effect, its counter load included, so the core keeps its active ENABLE
+  // and K until the word sent again takes effect.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_shadow <= 1'b1;
       k_shadow      <= 4'd0;
+    end else if (fabric_reset) begin
+      enable_shadow <= enable_active_next;
+      k_shadow      <= k_active_next;
     end else if (control_received) begin
       enable_shadow <= control_enable;
       k_shadow      <= control_k;
@@ -266,7 +289,7 @@ module sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || fabric_reset) begin
       load_pending <= 1'b0;
     end else begin
       if (strobe_captured) begin
@@ -319,7 +342,7 @@ module sequencer #(
       if (control_received && control_overrun_clear) begin
         status_overrun <= 1'b0;
       end
-      if (strobe_captured && !idle) begin
+      if (strobe_captured && (!idle || control_wait)) begin
         status_overrun <= 1'b1;
       end
     end

@@ -9,8 +9,10 @@ module sram_clock_gate (
   output logic gated_clk
 );
 
-  // The gate stands in for the upper clock buffer of its macro's branch,
-  // and the layout takes its SLVT twin, whose delay matches that buffer's.
+  // The gate stands in for the upper clock buffer of its macro's branch.
+  // The clock tree stage keeps this ICGx5 through the tree, and the route
+  // stage gives the RVT twin to the gates of the SRAMs whose clock pin the
+  // edge reaches before the earliest flip-flop, and to their leaf buffers.
   ICGx5_ASAP7_75t_L gate (
     .CLK  (clk),
     .ENA  (enable),

@@ -116,6 +116,7 @@ module srstrack #(
   logic                  control_load_request;
   logic            [9:0] control_load_value;
   logic                  control_overrun_clear;
+  logic                  fabric_reset_seen;
   logic                  estimate_hit;
   logic                  readback_pending;
   logic            [9:0] readback_entry;
@@ -158,6 +159,7 @@ module srstrack #(
     .control_load_request  (control_load_request),
     .control_load_value    (control_load_value),
     .control_overrun_clear (control_overrun_clear),
+    .fabric_reset          (fabric_reset_seen),
     .estimate_valid        (estimate_valid),
     .estimate_entry        (estimate_entry),
     .estimate_tag          (estimate_tag),
@@ -584,6 +586,7 @@ module srstrack #(
     .core_status_slot           (slot_counter),
     .core_status_dropped        (status_dropped),
     .core_status_walks          (status_walks),
+    .core_fabric_reset          (fabric_reset_seen),
     .core_wake                  (core_wake),
     .core_readback_open         (core_readback_open)
   );
