@@ -60,31 +60,27 @@ block's Liberty model.
 
 VDD and VSS are fed on M9 at the points of a 50 um bump array (section 6.3).
 The limit of static IR drop is 2.5% of the supply for each rail, from the bump
-to the farthest cell, and the chip's grid above the block adds its own drop to
-the block's. The table below gives the block's drop in run r11, measured by
-sign-off on the layout of release 2.0 after the Vt-swap ECO with ideal
-supplies at the feed points, over the full-load window of the workload at
-TT, with the macro estimates of the specification, section 7.5. The rest of
-the limit is the share left for the chip's grid and bumps.
+to the farthest cell. The chip's grid above the block adds its own drop to the
+block's, so the two must stay within the limit together. The table below
+gives the block's drop for the layout handed off, release 2.1 after the
+Vt-swap ECO, and the share of the limit that this leaves for the chip's grid
+and bumps. Release 2.2, on release 2.1's base layers, gives the same figures.
+The drop comes from the own check ``make static-drop``, which stands in for
+sign-off's drop check (section 6.6), with ideal supplies at the feed points,
+over the full-load window of the workload at TT.
 
 .. table::
 
-   ===== ============== ================ ======================== =====================
-   Rail  Limit          Block's drop     Worst point              Left for the chip
-   ===== ============== ================ ======================== =====================
-   VDD   2.5% (17.5 mV) 1.03% (7.2 mV)   clock buffer at 52, 58   1.47% (10.3 mV)
-   VSS   2.5% (17.5 mV) 1.33% (9.3 mV)   clock buffer at 50, 54   1.17% (8.2 mV)
-   ===== ============== ================ ======================== =====================
+   ===== ============== ======================== ============================
+   Rail  Limit          Block's drop, estimate   Left for the chip, estimate
+   ===== ============== ======================== ============================
+   VDD   2.5% (17.5 mV) 1.22%                    1.28%
+   VSS   2.5% (17.5 mV) 1.35%                    1.15%
+   ===== ============== ======================== ============================
 
-Sign-off's drop check could not run on release 2.1 (section 6.6). The own
-check ``make static-drop``, with the same feed points and the full-load
-activity of the project's simulator, gave 1.22% on VDD and 1.35% on VSS for
-its layout after the ECO (run r12's layout). Release 1.0 (run r09) dropped 1.47% on VDD and 1.54% on VSS, with its worst
-points at the bank 1 state SRAM, and release 1.1 (run r10) 1.11% and 1.27%.
-The SRAMs draw power only when accessed, so the worst points lie at clock
-buffers. The drop still rests on estimated SRAM power (about 5.8 mW for each
-clocked 256x128 macro in sign-off, against the specification's 2.0 mW), so
-it is pessimistic at the macros.
+The figures are estimates, because each SRAM draws the estimate of the
+specification, section 7.5, and the activity comes from the project's
+simulator rather than from sign-off's.
 
 5. Scan
 =======
@@ -266,8 +262,8 @@ points against 15 for VDD, so each of them carries more current.
    VSS   48.06, 102.06, 150.66, 199.26          25, 75, 125
    ===== ====================================== ================
 
-The block's share of the chip's static drop limit is 1.03% at VDD and 1.33%
-at VSS (run r11), which leaves 1.47% and 1.17% for the chip (section 4).
+The block's drop at these feed points, and the share of the drop limit that
+it leaves for the chip's grid and bumps, are given in section 4.
 
 6.4 Clocks and resets
 ---------------------
@@ -510,9 +506,9 @@ where the check is flat.
 2. Output loads. The outputs are timed with the loads of section 3 and a
    150 ps transition limit. A heavier load must be timed again, from the
    model or flat.
-3. Static drop. The drop of the chip's grid above the block and the block's
-   share of section 6.3 must stay within the chip's limit together, with the
-   feed points of that section.
+3. Static drop. The chip's grid and bumps above the block, fed at the points
+   of section 6.3, must drop no more than the share that section 4 leaves for
+   the chip, because their drop adds to the block's.
 4. Constraints. In functional mode core_clk and ahb_hclk are asynchronous, and scan_en is held
    low and left untimed in functional mode (sections 6.4 and 6.5).
 5. Scan shift. core_clk and ahb_hclk come from one tester clock, and scan

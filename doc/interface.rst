@@ -238,6 +238,14 @@ strobe that arrives during the clearing sweep, a drain or a walk still changes
 the counter, sets the sticky OVERRUN flag and starts no walk. The counter
 therefore never falls behind the timing unit.
 
+The end of a walk or of the clearing sweep is not seen at the ports, so a
+strobe close to it may take either outcome. A strobe sampled at one of the
+four edges before the first edge that samples ingress_tready high after a
+walk either closes the slot or is an overrun, never both. The same holds for
+the four edges before the 256th edge after the first edge that samples
+core_rst_n high, which is the first edge that samples ingress_tready high
+after the clearing sweep when ENABLE is set.
+
 4.2 Estimates
 -------------
 
@@ -294,21 +302,24 @@ sweep takes effect at once.
 4.6 Rates and latencies
 -----------------------
 
-The block is built with four lanes. An operation issues at most every second
-cycle, on a fixed phase. Each operation reads its entry in the cycle after it
-issues and writes it back 14 cycles after it issues.
+The block is built with four lanes, and two is the accepted lower lane count
+(specification, section 2.2). An operation issues at most every second cycle
+at four lanes and every fourth cycle at two, on a fixed phase. At both lane
+counts each operation reads its entry in the cycle after it issues and writes
+it back 14 cycles after it issues. The figures of both lane counts are given
+in the following table.
 
 .. table::
 
-   ======================================================= =============
-   Figure                                                  Value
-   ======================================================= =============
-   operations per cycle, at most                           1/2
-   read to write-back, SRAM read and write included        14 cycles
-   1,024 distinct estimates accepted back to back          at most 2,080 cycles
-   strobe sampled to the walk's TLAST beat accepted        at most 2,080 cycles
-   repeated estimates of one entry, steady state           one every 14 cycles
-   ======================================================= =============
+   ================================================== ==================== ====================
+   Figure                                             Four lanes           Two lanes
+   ================================================== ==================== ====================
+   operations per cycle, at most                      1/2                  1/4
+   read to write-back, SRAM read and write included   14 cycles            14 cycles
+   1,024 distinct estimates accepted back to back     at most 2,080 cycles at most 4,160 cycles
+   strobe sampled to the walk's TLAST beat accepted   at most 2,080 cycles at most 4,160 cycles
+   repeated estimates of one entry, steady state      one every 14 cycles  one every 16 cycles
+   ================================================== ==================== ====================
 
 The walk figure holds with egress_tready high and no other traffic. The
 estimate figure counts from the edge that accepts the first beat to the edge
@@ -322,12 +333,18 @@ operation in flight, and the issue decision is made in the same cycle. An
 estimate whose entry is in flight waits in the ingress register. It issues in
 the cycle in which the earlier operation on that entry writes back, or at the
 next issue phase after it, so that its read sees the written word. A stream of
-estimates for a single entry is therefore accepted at exactly one beat every 14
-cycles once the skid buffer is full. Two estimates for one entry that are
-accepted an even number of cycles t apart, with nothing else in flight when the
-first is accepted, issue max(t, 14) cycles apart. The second waits max(t, 14) - t
-cycles longer than an estimate for another entry would, and once the skid buffer
-is full the estimates behind it are accepted that much later.
+estimates for a single entry is therefore accepted at exactly the rate that
+section 4.6 gives for repeated estimates, once the skid buffer is full.
+
+Two estimates for one entry that are accepted an even number of cycles t apart,
+with nothing else in flight when the first is accepted, issue max(t, 14) cycles
+apart. The second waits max(t, 14) - t cycles longer than an estimate for
+another entry would, and once the skid buffer is full the estimates behind it
+are accepted that much later. At two lanes the same rule holds with 16 in place
+of 14, for spacings that are a multiple of four. For other spacings (odd t at
+four lanes, t not a multiple of four at two lanes) the pair issues max(t, 14)
+cycles apart rounded to an issue phase, up or down by less than one issue
+interval.
 
 4.8 Egress
 ----------
@@ -378,6 +395,8 @@ gets an ERROR response.
 Addresses that the map does not list read as zero and ignore writes, with an
 OKAY response. A response is OKAY with no wait state unless this section says
 otherwise. An ERROR response has two cycles, the first with ahb_hreadyout low.
+An access that gets ERROR changes no register and starts nothing. Bits outside
+the listed fields read zero and ignore writes.
 
 .. table::
 
@@ -428,10 +447,13 @@ take effect at the end of the next drain, or at once during a clearing sweep. A
 counter load takes effect at the next strobe. The whole control word, without
 its one-shot requests, is sent again when either reset ends.
 
-STATUS and COUNTS are a copy of the core's state that is refreshed at least every
-16 ahb_hclk cycles. After an OVERRUN clear the bit may read one for that time.
-DROPPED saturates at 0xFFFF. WALKS counts walks modulo 2^16 and increments when
-a walk's last operation issues.
+CORE_RESET and RB_BUSY are the fabric side's own state and are current in every
+read. The other STATUS fields and COUNTS are a copy of the core's state that is
+refreshed at least every 16 ahb_hclk cycles. After an OVERRUN clear the bit may
+read one for that time. While CORE_RESET reads one, and for up to 16 ahb_hclk
+cycles after it clears, the other STATUS fields and COUNTS read zero or their
+values from before the reset. DROPPED saturates at 0xFFFF. WALKS counts walks
+modulo 2^16 and increments when a walk's last operation issues.
 
 The copy is not refreshed while ahb_hclk is stopped, and a read just after the
 clock restarts may return the values from before the stop. From the 16th
@@ -444,8 +466,11 @@ section 1.
 A write to RB_ENTRY starts a read-back of that entry, which issues as an
 operation in the core. It passes the same hold-off compare as an estimate and
 never writes the entry. When it has been read, RB_DATA0 to RB_DATA9 hold the
-state word (RB_DATA0 holds bits 31:0) and then the accumulator word, and
-RB_BUSY clears. A write to RB_ENTRY gets an ERROR response and is ignored while
+state word (RB_DATA0 holds bits 31:0) and then the accumulator word. RB_BUSY
+reads one from the first transfer after the RB_ENTRY write until RB_DATA holds
+the result. At the clock frequencies of section 1 it clears within 20 ahb_hclk
+cycles of the RB_ENTRY write, or of the end of the clearing sweep for a write
+during it. A write to RB_ENTRY gets an ERROR response and is ignored while
 RB_BUSY is set or while CORE_RESET is set.
 
 6. Ordering

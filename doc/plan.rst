@@ -61,10 +61,12 @@ stand behind wrappers (``sram_256x128``, ``sram_256x64``, ``clock_gate``,
 value. An entry spends N = 8 / LANES cycles in the lanes, operations issue every
 N cycles, and the write-back falls in cycle 14. At two lanes the last antenna
 group reaches the lanes in cycle 6 and the accumulator's result is ready in
-cycle 12, as the coefficient's is, so the write-back stays in cycle 14. The
-throughput goals of the interface document are for four lanes. At two lanes
-they would double to about 4,110 cycles, and the limits would change with the
-lane count.
+cycle 12, as the coefficient's is, so the write-back stays in cycle 14 and the
+read to write-back stays at 14 cycles. Cycle 14 is not an issue phase at two
+lanes, so an operation held off by the write-back of its entry issues in
+cycle 16, and one entry can be sounded every 16 cycles instead of 14. The
+limits of a walk and of 1,024 distinct estimates double. The interface
+document gives the figures of both lane counts (section 4.6).
 
 3. Pipeline
 ===========
@@ -1292,11 +1294,11 @@ onto spare gates as the following table gives.
    ============ ===== ========================================= =====================
    Net          Gate  Inputs                                    Spare
    ============ ===== ========================================= =====================
-   address_1_0  NOR2  data_address[0], [1] (QN)                spare_042_nor2_0
-   address_3_2  NOR2  data_address[2], [3] (QN)                spare_042_nor2_1
-   address_5_4  NOR2  data_address[4], [5] (QN)                spare_037_nor2_0
-   address_7_6  NAND2 data_address[6], [7] (QN)                spare_042_nand2_1
-   address_9_8  NAND2 data_address[8], [9] (QN)                spare_042_nand2_0
+   address_1_0  NOR2  data_address[0], [1] (QN)                 spare_042_nor2_0
+   address_3_2  NOR2  data_address[2], [3] (QN)                 spare_042_nor2_1
+   address_5_4  NOR2  data_address[4], [5] (QN)                 spare_037_nor2_0
+   address_7_6  NAND2 data_address[6], [7] (QN)                 spare_042_nand2_1
+   address_9_8  NAND2 data_address[8], [9] (QN)                 spare_042_nand2_0
    valid_7_6    NOR2  data_valid (QN), address_7_6              spare_035_nor2_1
    read_5_4     NAND2 data_write (QN), address_5_4              spare_037_nand2_1
    read_9_4     NOR2  address_9_8, read_5_4                     spare_037_nor2_1
