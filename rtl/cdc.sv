@@ -350,10 +350,17 @@ module cdc (
 
   // Only second synchronizer stages and core-side state form the wake term,
   // since a first stage may still be resolving when the gate's latch closes.
-  // A core reset request held for a stopped ahb_hclk does not wake: the
-  // core half was cleared while core_rst_n was low, and the fabric's answer
-  // wakes it.
-  assign core_wake = !core_rst_n || !fabric_seen_n || fabric_answer_seen
+  // The fabric's answer wakes only as it arrives, which opens the gate long
+  // enough to clear the gated registers of the core half. A held answer or
+  // reset request does not keep the gate open, because ahb_hclk may stop
+  // before the fabric sees the reset end.
+  logic fabric_answer_last;
+
+  always_ff @(posedge core_always_on_clk) begin
+    fabric_answer_last <= fabric_answer_seen;
+  end
+
+  assign core_wake = !core_rst_n || !fabric_seen_n || (fabric_answer_seen && !fabric_answer_last)
                      || (control_request_seen != control_acknowledge)
                      || (readback_request_seen != readback_request_last);
 
