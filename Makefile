@@ -40,11 +40,10 @@ define stamp
 	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
-# A layout stage repeats exactly only at one thread count, and the release
-# 2.2 metal stage starts only from the layout built at that count. A stage's
-# stamp stops before it is written at another count, so a check run with
-# fewer threads never rebuilds the layout. Name a stage's output with -o to
-# use it at another count.
+# A layout stage repeats exactly only at one thread count. A stage's stamp
+# stops before it is written at another count, so a check run with fewer
+# threads never rebuilds the layout. Name a stage's output with -o to use it
+# at another count.
 LAYOUT_THREADS := 8
 define pinned_threads
 	@test "$(THREADS)" = "$(LAYOUT_THREADS)" || { echo "FAIL: $@ is a layout stage's stamp, written only at \
@@ -162,12 +161,10 @@ model:
 # the layout up to the finished database, and the ECOs beside the checks of
 # that database. The two lanes of a group build no stage in common.
 TEST_RTL    := unit bench mutants coverage xcheck bench-two-lanes sram-clock-edges root-gate-lockstep \
-               root-gate-idle-edges root-gate-wake revision-bench-locked revision-bench revision-synth
+               root-gate-idle-edges root-gate-wake reset-crossing revision-bench
 TEST_LAYOUT := place check-floorplan gated-share scan-check picture cts check-clock-tree route finish \
                route-check vt-mix
-TEST_ECO    := eco eco-vt-mix eco-gated-share eco-clock-tree scan-crossing metal-start metal metal-frozen-check \
-               metal-isolation metal-check-spares metal-vt-mix metal-gated-share metal-paths metal-wires metal-masks \
-               metal-equivalence
+TEST_ECO    := eco eco-vt-mix eco-gated-share eco-clock-tree scan-crossing
 TEST_FINAL  := early equivalence
 
 test:
@@ -357,18 +354,14 @@ gated-share: $(OUT)/placed.odb
 .PHONY: signoff
 
 # Every level from a clean build to GDS, the Vt-swap ECO and the hand-off
-# set of release 2.1, the metal ECO and the hand-off set of release 2.2,
-# the whole sign-off of the layout before and after each ECO, and the
+# set, the whole sign-off of the layout before and after the ECO, and the
 # project's own checks of the targets that sign-off does not measure.
 # Runs outside CI.
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
               equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing \
               sram-clock-edges sram-clock-edges-netlist sram-gate-scan root-gate-lockstep root-gate-idle-edges \
-              root-gate-wake scan-crossing handoff-stock-timing netlist-bench power-load static-drop
-METAL_CHECKS := revision-bench-locked revision-bench metal-start metal-frozen-check metal-isolation \
-                metal-equivalence-synth metal-equivalence metal-check-spares metal-vt-mix metal-gated-share \
-                metal-clock-tree metal-scan-crossing metal-paths metal-wires metal-masks metal-handoff-timing \
-                metal-handoff-stock-timing metal-netlist-bench metal-idle-power metal-power-load metal-static-drop
+              root-gate-wake reset-crossing revision-bench scan-crossing handoff-stock-timing netlist-bench \
+              power-load static-drop
 
 # SIGNOFF_FLAGS=--release runs the configurations against the release
 # bars, the release-only faults included.
@@ -376,15 +369,12 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(OUT)
-	$(MAKE) gds eco handoff metal metal-handoff revision-rtl revision-synth
+	$(MAKE) gds eco handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(LEVEL)_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_eco -j $(THREADS) \
 	  $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(LEVEL)_metal.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(LEVEL)_metal -j $(THREADS) \
-	  $(SIGNOFF_FLAGS) || status=1; \
 	scripts/run_steps.sh "$(OWN_CHECKS)" || status=1; \
-	scripts/run_steps.sh "$(METAL_CHECKS)" || status=1; \
 	exit $$status
 
 # signoff/srstrack.power.toml is made here from the final DEF and committed
@@ -413,5 +403,5 @@ include mk/sram_gate_checks.mk
 include mk/root_gate_checks.mk
 include mk/netlist_bench.mk
 include mk/simulator_fault.mk
-include mk/revision.mk
-include mk/metal.mk
+include mk/reset_checks.mk
+include mk/revision_checks.mk

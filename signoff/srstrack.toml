@@ -335,6 +335,39 @@ patch   = "tests/faults/settled_without_reset.patch"
 command = "make xcheck THREADS=4"
 says    = "core_clock_enable is x"
 
+# Faults of the resets across the clock crossing (release 2.3)
+
+[[fault]]
+name    = "crossing_released_early"
+patch   = "tests/faults/crossing_released_early.patch"
+command = "make reset-crossing THREADS=4"
+says    = "SLOT reads 574 after the strobe, expected 1"
+
+[[fault]]
+name    = "load_kept_across_fabric_reset"
+patch   = "tests/faults/load_kept_across_fabric_reset.patch"
+command = "make reset-crossing THREADS=4"
+says    = "SLOT reads 600 after the strobe while SLOT_LOAD reads 0, expected 2"
+
+[[fault]]
+name    = "no_control_wait"
+patch   = "tests/faults/no_control_wait.patch"
+command = "make reset-crossing THREADS=4"
+says    = "ingress_tready rose while ahb_hclk was stopped"
+
+[[fault]]
+name    = "answer_holds_gate_open"
+patch   = "tests/faults/answer_holds_gate_open.patch"
+command = "make reset-crossing THREADS=4"
+says    = "root gate closed at 0 of"
+
+# REVISION reading release 2.2's value
+[[fault]]
+name    = "revision_reads_0x22"
+build   = "sed -i \"s/REVISION          = 8'h23;/REVISION          = 8'h22;/\" rtl/ahb_regs.sv && grep -q \"8'h22;\" rtl/ahb_regs.sv"
+command = "make revision-bench THREADS=4"
+says    = "REVISION reads 00000022, expected 00000023"
+
 # Fault of the netlist bench, which stands in for gatesim (signoff/pending).
 # Two egress bits swap drivers in the synthesized netlist, and the logs of
 # earlier runs are removed, so that every run is made anew on it.
