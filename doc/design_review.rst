@@ -354,3 +354,34 @@ shown, and the plan carries each fix.
      - low
      - The record states that the antenna check has nothing to judge in this kit and gives the longest new run into a gate input on each layer
      - the run record of release 2.2 (make metal-wires)
+
+7. Release 2.3 review
+=====================
+
+Release 2.3 clears both halves of the clock crossings on every core reset,
+whatever ahb_hclk does (specification, section 6.3, and the interface
+document, section 7). The change was reviewed once, from the fault report
+on the control word across a core reset, the interface document, the plan
+and the changed RTL, by working cases cycle by cycle and in directed and
+random simulation with synchronizers that resolve either way. Two faults
+were shown, and the design or the interface document carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - The fabric's answer to a core reset was a level wake term of the root gate. With ahb_hclk stopped after the fabric had seen the reset and before it saw the reset end, the frozen synchronizer held the answer, and the gate stayed open for the whole stop (2,000 of 2,000 cycles open, against 0 in release 2.2)
+     - medium
+     - Only the arrival of the answer wakes the gate, which clears the gated registers of the core half at its first edge, and the quiet count keeps the gate open for eight more cycles (specification, section 11.2)
+     - make reset-crossing, case of a reset seen before a stop, counting closed edges of the gated clock during the stop
+   * - 45
+     - After a core reset that ended while ahb_hclk was stopped, the fabric side learns of it only in the first running cycles after the restart. A SLOT_LOAD, STATUS bit 2 or RB_ENTRY write in those cycles gets OKAY while CORE_RESET may read zero, and the fabric reset then drops the load or the clear and abandons the read-back
+     - low
+     - None in the RTL, since the fabric registers reset synchronously and need an edge. The interface document, section 7, counts such a write as made before the reset, and CTRL keeps a value written then
+     - the interface document, section 7. No check of the project runs this case; the review ran it in directed simulations that are not kept

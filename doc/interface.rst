@@ -56,7 +56,8 @@ Scan chains are stitched in the layout. In the RTL, scan_in is not read and
 scan_out is driven low. scan_en is the test enable of every clock gate.
 
 ahb_hclk may be stopped, held low, for any number of cycles while core_clk runs.
-The core goes on accepting estimates, taking strobes and walking. Every bound
+The core goes on accepting estimates, taking strobes and walking, except after a
+core reset, when it waits for the control word (section 7). Every bound
 that this document gives in ahb_hclk cycles counts only the cycles in which
 ahb_hclk runs. Section 5 gives what STATUS and COUNTS show after a restart.
 
@@ -234,9 +235,10 @@ increment.
 A strobe that arrives while the core is idle (no clearing sweep, no drain and
 no walk under way) closes the slot: the closed slot is the counter value before
 the strobe, ingress_tready is low from edge n+1, and the core drains (4.2). A
-strobe that arrives during the clearing sweep, a drain or a walk still changes
-the counter, sets the sticky OVERRUN flag and starts no walk. The counter
-therefore never falls behind the timing unit.
+strobe that arrives during the clearing sweep, a drain or a walk, or while the
+core waits for the control word after core_rst_n (section 7), still changes the
+counter, sets the sticky OVERRUN flag and starts no walk. The counter therefore
+never falls behind the timing unit.
 
 The end of a walk or of the clearing sweep is not seen at the ports, so a
 strobe close to it may take either outcome. A strobe sampled at one of the
@@ -261,8 +263,9 @@ control word received from the fabric side takes effect (section 5), and the
 walk starts if ENABLE is set.
 
 ingress_tready is high only when core_rst_n is high, the clearing sweep has
-ended, ENABLE is set, no drain or walk holds the port closed, and the skid
-buffer has room. It is driven from a register, gated by core_rst_n.
+ended, the control word sent again after core_rst_n has arrived (section 7),
+ENABLE is set, no drain or walk holds the port closed, and the skid buffer has
+room. It is driven from a register, gated by core_rst_n.
 
 4.3 Walk
 --------
@@ -297,7 +300,8 @@ SOUNDED. The stored coefficient is kept. Nothing is sent on the egress port.
 When core_rst_n rises, the core writes the cleared contents (2.4) into all
 1,024 entries, four banks at a time, in 256 cycles. ingress_tready stays low
 until the sweep has ended. A control word that reaches the core during the
-sweep takes effect at once.
+sweep takes effect at once, and so does the word sent again after core_rst_n,
+whenever it arrives (section 7).
 
 4.6 Rates and latencies
 -----------------------
@@ -409,16 +413,15 @@ the listed fields read zero and ignore writes.
    0x00C   COUNTS      RO    [15:0] DROPPED; [31:16] WALKS
    0x010   RB_ENTRY    RW    [9:0] entry; a write starts a read-back
    0x020   RB_DATA0-9  RO    0x020 to 0x044: state bits 191:0, then accumulator bits 127:0
-   0x0FC   REVISION    RO    [3:0] MINOR, [7:4] MAJOR of the release; 0x22 in release 2.2
+   0x0FC   REVISION    RO    [3:0] MINOR, [7:4] MAJOR of the release; 0x23 in release 2.3
    ======= =========== ===== ===================================================================
 
-REVISION was added in release 2.2. In release 2.1 and earlier 0x0FC is
-unlisted and reads zero, so a zero there means release 2.1 or earlier. The
-value is fixed in the layout and held in no register, so it reads the same
-while core_rst_n is low and in the first read data phase after either reset
-ends. A write is ignored with an OKAY
-response, and an access of another size or alignment gets ERROR, as at
-every address.
+REVISION was added in release 2.2, where it reads 0x22. In release 2.1 and
+earlier 0x0FC is unlisted and reads zero, so a zero there means release 2.1 or
+earlier. The value is held in no register, so it reads the same while
+core_rst_n is low and in the first read data phase after either reset ends. A
+write is ignored with an OKAY response, and an access of another size or
+alignment gets ERROR, as at every address.
 
 STATUS holds the following fields.
 
@@ -429,8 +432,10 @@ STATUS holds the following fields.
    ======= ============ =========================================================
    0       BUSY         a clearing sweep, drain or walk is under way
    1       CLEARING     the clearing sweep is under way
-   2       OVERRUN      a strobe came during a sweep, drain or walk (sticky)
-   3       CORE_RESET   core_rst_n is low, as seen on ahb_hclk
+   2       OVERRUN      a strobe came during a sweep, drain or walk, or while the
+                        core waited for the control word after core_rst_n (sticky)
+   3       CORE_RESET   the fabric half of the crossings is held in reset by a
+                        core reset (section 7)
    4       RB_BUSY      a read-back is under way
    25:16   SLOT         slot counter
    ======= ============ =========================================================
@@ -445,7 +450,8 @@ combine, the last load value winning. A control word reaches the core within
 eight ahb_hclk cycles of the write, unless the core is in reset. ENABLE and K
 take effect at the end of the next drain, or at once during a clearing sweep. A
 counter load takes effect at the next strobe. The whole control word, without
-its one-shot requests, is sent again when either reset ends.
+its one-shot requests, is sent again when either reset ends (section 7 gives
+when after a core reset).
 
 CORE_RESET and RB_BUSY are the fabric side's own state and are current in every
 read. The other STATUS fields and COUNTS are a copy of the core's state that is
@@ -517,15 +523,42 @@ They may be asserted alone or together, in any order.
    core_rst_n    16 core_clk cycles        clears the core, the core half of every crossing and the slot
                                            counter; ingress_tready and egress_tvalid are low at once, from
                                            the reset input itself; the fabric side sees CORE_RESET
-                                           within three ahb_hclk cycles, and clears its half of every
-                                           crossing; the clearing sweep follows
+                                           within three running ahb_hclk cycles, and clears its half of
+                                           every crossing; the clearing sweep follows
    ahb_hresetn   4 ahb_hclk cycles         clears the registers and the fabric half of every crossing; the
-                                           core clears its half within three core_clk cycles and keeps its
-                                           active ENABLE and K until the re-sent word takes effect
+                                           core clears its half within three core_clk cycles, drops a
+                                           control word that it has received but not made active, its
+                                           counter load included, and keeps its active ENABLE and K
+                                           until the re-sent word takes effect
    ============= ========================= =============================================================
 
 The minimum lengths cover the two-stage synchronizer that carries each reset into
 the other domain, and the clearing of both halves of each crossing.
+
+Whatever ahb_hclk does during a core reset, no control word, counter load,
+OVERRUN clear or read-back requested before the reset is taken or issued by the
+core after it. The core side holds the reset until the fabric side has seen it.
+CORE_RESET reads one from within three running ahb_hclk cycles of the
+assertion, or of the first running cycle if ahb_hclk is stopped then, until
+after core_rst_n has ended. Within 10 running ahb_hclk cycles of the end of
+core_rst_n, counted from the first running cycle after it if ahb_hclk is
+stopped then, CORE_RESET clears and the fabric side sends the control word
+again, without its one-shot requests, to the core.
+
+A counter load, OVERRUN clear or RB_ENTRY write made in the running cycles
+before CORE_RESET reads one counts as made before the reset. It gets OKAY, the
+load and the clear are dropped and the read-back is abandoned as below. With
+ahb_hclk running these are the three cycles after the assertion. After a core
+reset that ended while ahb_hclk was stopped they are the first three running
+cycles after the restart, in which CORE_RESET may still read zero. CTRL keeps a
+value written then, and the word sent again carries it.
+
+After core_rst_n the core keeps ingress_tready low and starts no walk until that
+word has arrived, and the word takes effect at once, so the core never runs
+with an ENABLE or K that CTRL does not hold. While ahb_hclk is stopped the core
+therefore waits, and a strobe changes the counter and sets OVERRUN. The wait
+also ends when the fabric reset is seen on the core side, because CTRL then
+holds the values that core_rst_n gives (ENABLE 1, K 0).
 
 From the first ahb_hclk edge at which ahb_hresetn is sampled low until it
 ends, ahb_hreadyout is high and ahb_hresp is OKAY, as AHB-Lite requires of a

@@ -240,6 +240,30 @@ request is open. Each crossing path is bounded by a maximum delay of one period
 of the receiving clock, with the clock latencies left out, and has no hold
 check.
 
+Each crossing has a fabric half and a core half, and both are cleared by
+either reset. The core half leaves reset after the fabric half, so the
+clearing of a toggle is never taken for a transfer and no request from
+before a reset is taken after it. The fabric reset reaches the core half
+through a synchronizer on the core clock, which always runs. ahb_hclk may
+be stopped or slow for the whole of a core reset, so core_rst_n sets a
+held reset request on the core side, which stays set until the fabric half
+has answered. The fabric half is cleared while it sees the request (this is
+CORE_RESET), and its answer is that synchronized request, carried back
+through a second synchronizer. The core half stays in reset while the
+request is held and while it sees the answer. The request also carries the
+reset input itself, and the answer changes one fabric cycle ahead of the
+fabric toggles, so a half is always cleared before it could see the other
+half's toggles clear.
+
+The fabric half sends the control word again, without its one-shot
+requests, when it leaves reset. After core_rst_n the sequencer keeps the
+ingress port closed and starts no walk until that word has arrived, and
+applies it at once, so that the core never runs with an ENABLE or K that
+CTRL does not hold. A strobe meanwhile changes the counter and sets
+OVERRUN. The fabric reset ends the wait, since CTRL then holds the values
+that core_rst_n gives. The fabric reset, seen on the core side, also drops
+a pending counter load and a received ENABLE and K that are not active yet.
+
 7. Floorplan
 ============
 
@@ -808,7 +832,7 @@ core_clk is gated.
    ``sequencer``             strobe capture (``strobe_captured``)                   the strobe is taken while
                                                                                     the gate is closed
    ``cdc``                   every core-side synchronizer, ``control_acknowledge``, a fabric request is seen
-                             ``readback_request_last``                              while the gate is closed
+                             ``readback_request_last``, ``core_reset_held``         while the gate is closed
    ``cdc``                   ``status_changed``, ``status_request``,                a status word is sent and
                              ``status_sent`` and its clock gate                     acknowledged while the
                                                                                     gate is closed
@@ -834,8 +858,9 @@ with the register that each comes from.
    Term                                         Source                                   Wake    Quiet
    ============================================ ======================================== ======= =======
    core reset                                   port ``core_rst_n``                      yes     no
-   core half of a crossing in reset             ``cdc`` fabric reset synchronizer,       yes     yes
-                                                second stage, with ``core_rst_n``
+   core half of a crossing in reset             ``cdc`` fabric reset and fabric answer   yes     yes
+                                                synchronizers, second stages, with
+                                                ``core_rst_n``
    control word requested, not acknowledged     ``control_request_seen`` (second stage)  yes     yes
                                                 against ``control_acknowledge``
    read-back requested, not taken               ``readback_request_seen`` (second        yes     yes
@@ -865,7 +890,9 @@ time and its acknowledge would then never come. No wake term is taken from a
 synchronizer's first stage, which may still be resolving when the gate's
 latch closes, and every first stage drives only its second stage. core_rst_n
 comes from the port, so a synchronous reset reaches every register at its
-first edge. The test enable of both gates is ``scan_en``, so in shift the
+first edge. The reset request that the core side holds for a stopped
+ahb_hclk is not a wake term, because the core half was cleared while
+core_rst_n was low and the fabric's answer wakes the gate when it comes. The test enable of both gates is ``scan_en``, so in shift the
 tree runs as in release 1.1.
 
 11.3 Registers while quiet
