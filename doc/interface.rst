@@ -377,7 +377,8 @@ operation in flight, no estimate held, no egress word held, no control word
 or read-back being taken, and none of the wake conditions below, for eight
 consecutive cycles. The following events open the clock for the next edge:
 
-- ``core_rst_n`` low, or the fabric reset seen on the core side,
+- ``core_rst_n`` low, the fabric reset seen on the core side, or the fabric
+  side's answer to a core reset arriving (section 7),
 - a beat accepted on the ingress port, or a stale beat dropped,
 - a slot strobe,
 - a control write or a read-back start reaching the core side.

@@ -832,7 +832,8 @@ core_clk is gated.
    ``sequencer``             strobe capture (``strobe_captured``)                   the strobe is taken while
                                                                                     the gate is closed
    ``cdc``                   every core-side synchronizer, ``control_acknowledge``, a fabric request is seen
-                             ``readback_request_last``, ``core_reset_held``         while the gate is closed
+                             ``readback_request_last``, ``core_reset_held``,        while the gate is closed
+                             ``fabric_answer_last``
    ``cdc``                   ``status_changed``, ``status_request``,                a status word is sent and
                              ``status_sent`` and its clock gate                     acknowledged while the
                                                                                     gate is closed
@@ -858,9 +859,10 @@ with the register that each comes from.
    Term                                         Source                                   Wake    Quiet
    ============================================ ======================================== ======= =======
    core reset                                   port ``core_rst_n``                      yes     no
-   core half of a crossing in reset             ``cdc`` fabric reset and fabric answer   yes     yes
-                                                synchronizers, second stages, with
-                                                ``core_rst_n``
+   core half of a crossing in reset             ``cdc`` fabric reset synchronizer,       yes     yes
+                                                second stage, with ``core_rst_n``
+   fabric's answer to a core reset arriving     ``cdc`` answer synchronizer, second      yes     yes
+                                                stage, against ``fabric_answer_last``
    control word requested, not acknowledged     ``control_request_seen`` (second stage)  yes     yes
                                                 against ``control_acknowledge``
    read-back requested, not taken               ``readback_request_seen`` (second        yes     yes
@@ -892,7 +894,9 @@ latch closes, and every first stage drives only its second stage. core_rst_n
 comes from the port, so a synchronous reset reaches every register at its
 first edge. The reset request that the core side holds for a stopped
 ahb_hclk is not a wake term, because the core half was cleared while
-core_rst_n was low and the fabric's answer wakes the gate when it comes. The test enable of both gates is ``scan_en``, so in shift the
+core_rst_n was low. The fabric's answer wakes the gate only as it arrives,
+which clears the gated registers of the core half, since a stop of ahb_hclk
+can hold the answer for any time. The test enable of both gates is ``scan_en``, so in shift the
 tree runs as in release 1.1.
 
 11.3 Registers while quiet
