@@ -555,17 +555,48 @@ fixed latencies are measured at the ports (bench figures
 operations on one entry is model-checked (``make model``, see the protocol
 models document).
 
-Three mutants of the sign-off mutant check survive the testbench. None is
-tested, because no behaviour that the interface document specifies tells it
-apart from the design. One (``cdc.control_pending`` held high) sends the
-unchanged control word again without end, which only lengthens the crossing's
-latency within the stated bound of eight ahb_hclk cycles. A second (bit 35 of
-the first carry-save level of the coefficient divider held low) changes the
-result only when the smaller accumulator magnitude reaches 2^27, which section
-3.3 rules out. A bounded proof over the cycle-4 logic found no such input, and
-3.75 million random and corner inputs in range gave no difference. The third
-(the status request of the fabric crossing inverted outside reset) keeps
-refreshing STATUS at the specified clocks and only stalls it when the two
+Sign-off's mutant check draws its sample from the RTL, so each RTL change
+gives other survivors. On the release 2.3 RTL six mutants survive the
+testbench, and each was applied by hand to a copy of the RTL and run through
+the project's own checks:
+
+.. table::
+
+   ======================================================== ====================================================
+   Mutant                                                   Caught by
+   ======================================================== ====================================================
+   ``clock_control`` bank-write term inverted               ``make root-gate-idle-edges`` (the gate never
+                                                            closes), root-gate-lockstep, root-gate-wake and
+                                                            reset-crossing
+   control acknowledge held low in the crossing's wake term ``make root-gate-idle-edges`` and root-gate-wake
+   ``crossbar.updated_load`` held high                      ``make bench-two-lanes`` (egress mismatch at
+                                                            entry 383)
+   ``cdc.control_pending`` held high                        ``make root-gate-wake`` (the word is sent again
+                                                            without end and wakes the gate before each case)
+   reset value of ``cdc.status_request`` set to one         ``make xcheck`` (the first STATUS read after reset
+                                                            copies the unreset launch register)
+   reset value of bit 0 of ``clock_control.quiet_cycles``   none; equivalent, see below
+   ======================================================== ====================================================
+
+The quiet count is written with its reset value only at edges that sample
+core_rst_n low, at which the root gate is open from the port. The sequencer
+is reset at the same edge and starts the sweep, so at the first edge after
+the reset the block is not quiet and the count is cleared as in the design.
+Until then the count is read by nothing that reaches the enable, and in
+shift it holds shifted data. Every log of the eight own checks with this
+mutant equals the design's.
+
+Sign-off's mutant check cannot run the benches that probe the root gate's
+enable, because it builds a copy of the design whose inner names differ
+from the RTL's.
+
+Earlier samples left a mutant of the coefficient divider (bit 35 of the
+first carry-save level held low), which changes the result only when the
+smaller accumulator magnitude reaches 2^27, which section 3.3 rules out. A
+bounded proof over the cycle-4 logic found no such input, and 3.75 million
+random and corner inputs in range gave no difference. They also left the
+status request of the fabric crossing inverted outside reset, which keeps
+refreshing STATUS at the specified clocks and stalls it only when the two
 clocks stand in a whole-number ratio, which the specification does not allow.
 
 The mutant with ``cdc.status_sent`` bit 32 held high fails to refresh STATUS
@@ -573,15 +604,6 @@ and COUNTS when the only change since the last status word is bit 3 of WALKS
 rising. The interface document allows ahb_hclk to stop, and the run
 ``fabric_clock_stop`` stops it across eight walks that leave every other field
 as it was, so this mutant is caught.
-
-Release 2.0 adds two survivors of the testbench, both in the root gate's
-enable: ``clock_control``'s bank-write term inverted, and the control
-acknowledge held low in the crossing's wake term. Each keeps the root gate
-open for longer, which no port shows. Both are caught by ``make
-root-gate-idle-edges``, which fails a run whose gate never closes (seen with
-each mutant applied by hand to a copy). Sign-off's mutant check cannot run
-that bench, because it builds a copy of the design whose inner names differ
-from the RTL's, so a bench that probes the enable does not build there.
 
 10. Release 1.1: SRAM clock gates
 =================================
