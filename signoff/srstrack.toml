@@ -144,7 +144,13 @@ reason = "only HTRANS[1] tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["cdc.control_acknowledge", "cdc.control_request", "cdc.readback_request", "cdc.readback_response", "cdc.status_acknowledge", "cdc.status_request"]
-reason = "toggle request and acknowledge of the three handshakes, each through a two-stage synchronizer"
+gated_by = ["cdc.core_reset_sync.data_out", "cdc.core_reset_held", "cdc.fabric_answer_sync.data_out"]
+reason = "toggle request and acknowledge of the three handshakes, each through a two-stage synchronizer, cleared with its half of the crossing by the core reset request or the fabric's answer to it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cdc.core_reset_held", "cdc.core_reset_sync.data_out"]
+reason = "core reset request held until the fabric side answers, and the fabric's answer, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
