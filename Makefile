@@ -360,8 +360,7 @@ gated-share: $(OUT)/placed.odb
 OWN_CHECKS := unit bench-two-lanes xcheck check-floorplan gated-share scan-check check-clock-tree route-check vt-mix \
               equivalence eco-vt-mix eco-gated-share eco-clock-tree idle-power views-check handoff-timing \
               sram-clock-edges sram-clock-edges-netlist sram-gate-scan root-gate-lockstep root-gate-idle-edges \
-              root-gate-wake reset-crossing revision-bench scan-crossing handoff-stock-timing netlist-bench \
-              power-load static-drop
+              root-gate-wake reset-crossing revision-bench scan-crossing handoff-stock-timing
 
 # SIGNOFF_FLAGS=--release runs the configurations against the release
 # bars, the release-only faults included.

@@ -374,7 +374,7 @@ build   = "sed -i \"s/REVISION          = 8'h23;/REVISION          = 8'h22;/\" r
 command = "make revision-bench THREADS=4"
 says    = "REVISION reads 00000022, expected 00000023"
 
-# Fault of the netlist bench, which stands in for gatesim (signoff/pending).
+# Fault of the netlist bench (make netlist-bench, outside make signoff).
 # Two egress bits swap drivers in the synthesized netlist, and the logs of
 # earlier runs are removed, so that every run is made anew on it.
 [[fault]]
