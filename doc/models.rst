@@ -29,9 +29,9 @@ MODEL_BUILD names another. The last run gave the figures below.
    ========== ========================================================= ========== ===========
    Model      Size                                                      States     Time
    ========== ========================================================= ========== ===========
-   messages   2 entries, 2-bit slot counter, 2 egress credits,          1,553,928  17 s
-              3 held estimates, 4 ops in flight
-   pipeline   1 bank of 2 rows, read in c1, write-back in c14,          352,843    89 s
+   messages   2 entries, 2 egress credits, 2 held estimates,            7,894,918  117 s
+              4 ops in flight, read-backs of entry 0
+   pipeline   1 bank of 2 rows, read in c1, write-back in c14,          352,843    134 s
               2 egress credits, 3 held estimates
    ========== ========================================================= ========== ===========
 
@@ -60,16 +60,25 @@ an assertion failure.
                                   in one cycle
    read-back never writes         no write enable in c14 for a read-back                    .         yes
    no overflow                    scoreboard, skid buffer, egress FIFO, crossings           yes       yes
-   read-back replies              a reply lands only while RB_BUSY is set and for           yes       .
-                                  the entry in RB_ENTRY
+   read-back replies              a reply lands only while RB_BUSY is set, and RB_DATA      yes       .
+                                  takes only the result of the read-back under way
+   no request across a reset      after core_rst_n the core takes no control word,          yes       .
+                                  counter load, OVERRUN clear or read-back request
+                                  sent or written before it, after ahb_hresetn none
+                                  sent before the core saw it, and no request twice
+   dropped word stays dropped     a control word or counter load that the core received     yes       .
+                                  before it saw ahb_hresetn never takes effect after it
    nothing deadlocks              from every state the block can return to quiet            yes       yes
    ============================== ========================================================= ========= =========
 
 Quiet means idle with nothing held, in flight or in the egress FIFO, no walk
-owed and no read-back under way. Because a reset brings any state back to
-quiet, the message model judges liveness with resets held off. Each of its
-states has a copy from which no further reset can be asserted, and that copy
-must reach quiet as well.
+owed and no read-back under way. In the message model it also means that both
+halves of every crossing are out of reset, that the core no longer waits for a
+control word and that no control word is pending or open. Because a reset
+brings any state back to quiet, the message model judges liveness with resets
+held off. Each of its states has a copy from which no further reset can be
+asserted and no register is written, and that copy must reach quiet by the
+block's own steps.
 
 3. Message model
 ================
@@ -90,25 +99,111 @@ at any later time. The agents and what each one accepts are listed below.
    core             walk words, read-back replies                 estimates only while ready, control words,
                                                                   one read-back request at a time
    weight engine    nothing                                       words in index order while a walk is owed
-   fabric side      CTRL writes, RB_ENTRY writes                  a reply only for the read-back under way
+   fabric side      CTRL writes, load requests (SLOT_LOAD and     a reply only for the read-back under way,
+                    the OVERRUN clear), RB_ENTRY writes           acknowledges only for an open control word
    ================ ============================================= ===================================================
 
 A strobe is sampled first and changes the counter as a separate event, so an
-estimate can still be accepted against the old counter in between. The
-control word and the read-back request and reply each cross in a one-place
-channel, and each reset clears the halves that the specification names. Both
-resets can be asserted and released in any order and at any time.
+estimate can still be accepted against the old counter in between. Both
+resets can be asserted and released in any order and at any time, within the
+rules of section 3.3.
 
-3.2 What it leaves out
+3.2 Crossings and resets
+------------------------
+
+The crossings follow the RTL. Each is a toggle request whose data waits in a
+launch register: the control word, the read-back request and the read-back
+reply. Every crossing has a fabric half and a core half, and each half has its
+own reset. A synchronizer is followed as the number of changes of its source
+that the receiver has not yet seen. The receiver sees them in order, one per
+step of its own. A synchronizer held in reset drops what it holds and samples
+its source again when the reset ends. The fabric side's steps can be withheld
+for any time, which stands for a stopped or slow ahb_hclk, so a core reset can
+start and end without a fabric step. The core's steps cannot be withheld,
+because core_always_on_clk never stops.
+
+The signals that cross between the halves are listed below.
+
+.. table::
+
+   ========================== ============== ==================================================
+   Signal                     From           Effect at the receiver
+   ========================== ============== ==================================================
+   reset request              core           fabric half in reset while it is seen
+   answer                     fabric         core half in reset while it is seen, held request
+                                             cleared
+   ahb_hresetn                fabric         core half in reset while it is seen, received
+                                             word and counter load dropped, wait ended
+   control request toggle     fabric         a change is a control word
+   control acknowledge        core           a change closes the control handshake
+   read-back request toggle   fabric         a change is a read-back request
+   read-back response toggle  core           RB_DATA loads the capture register while
+                                             RB_BUSY is set
+   ========================== ============== ==================================================
+
+The reset request is high while core_rst_n is low and stays high after it
+until the answer is seen. The answer is the request as the fabric side sees
+it. The fabric half is in reset while ahb_hresetn is low or the request is
+seen. The core half is in reset while core_rst_n is low, the fabric reset is
+seen, the request is held or the answer is seen, so it leaves reset after the
+fabric half. The fabric half sets a pending word in reset, so the whole word
+without its one-shot requests is sent again when the reset ends. After
+core_rst_n the core keeps the port closed and starts no walk until a control
+word arrives, which takes effect at once, or the fabric reset is seen.
+
+Each launch register records whether it has been taken or was sent before a
+reset, and the capture register whether it holds the result of the read-back
+under way. The checks of section 2 read these records, which have no effect on
+the block.
+
+3.3 Timing
+----------
+
+The rules below bound the abstract time of section 3.1. They follow from the
+clock frequencies in section 1 of the specification and the reset lengths in
+its section 7.
+
+.. table::
+
+   ==== ====================================================== ==============================================
+   Rule Behaviour                                              Reason
+   ==== ====================================================== ==============================================
+   1    a change from the fabric side reaches the core         two core_clk cycles (1.42 ns) are less than
+        before the fabric side launches another change to it   one ahb_hclk cycle (2.0 ns)
+   2    the fabric side can miss a pulse from the core, and    ahb_hclk can be slow or stopped
+        a third change in flight to it cancels the last one
+   3    a signal that clears a half is seen before the         it changes at least one source cycle earlier
+        toggles that it clears, and a toggle change launched   and passes a synchronizer of the same depth
+        behind it is dropped
+   4    ahb_hresetn rises only after the core has seen it      minimum length of 4 ahb_hclk cycles
+        fall
+   5    an answer on its way when core_rst_n falls has         minimum length of 16 core_clk cycles
+        landed when core_rst_n rises
+   6    a read-back is captured and its reply launched in      the capture follows the issue by one cycle,
+        the event that issues it                               far less than any reset takes to cross
+   ==== ====================================================== ==============================================
+
+The RTL depends on rules 1 and 5. With two changes of one signal allowed in
+flight to the core, the fabric half can leave reset and sample the control
+acknowledge before the core has cleared it, and the model reports an
+acknowledge with no control word open. Without rule 5, a held request can be
+cleared by the answer to an earlier core reset, and the core takes a counter
+load that was written before core_rst_n.
+
+3.4 What it leaves out
 ----------------------
 
-The counter load, K, OVERRUN, DROPPED and WALKS are not modelled. The tag of
-an estimate is chosen freely when it is accepted, so a load changes only which
-tags match, and the model already covers every outcome of the compare. Entry
+The counter value, K, OVERRUN, DROPPED, WALKS and the status crossing are not
+modelled. The tag of an estimate is free, so only estimates that match the
+counter are followed. A counter load and an OVERRUN clear share the pending
+and launch registers, and they are followed as one request with no value.
+ENABLE stands for ENABLE and K, so a word received before ahb_hresetn is
+caught taking effect only where its ENABLE differs from the active one.
+Read-backs are of entry 0 only, because entry 1 adds only mirror cases. Entry
 contents are reduced to the count of writes still owed to each entry, and the
-slot number of an egress word is not carried. ERROR responses and the cycle
-timing of the crossings are left out, apart from the rule that the clearing
-sweep outlasts a crossing.
+slot number of an egress word is not carried. ERROR responses are left out,
+apart from the RB_ENTRY writes that are ignored while RB_BUSY or CORE_RESET is
+set.
 
 4. Pipeline model
 =================

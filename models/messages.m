@@ -7,30 +7,43 @@
 -- ----------------------------------------------------------------------------
 
 const
-  ENTRIES : 2;
-  SLOTS   : 4;
-  CREDITS : 2;
-  HELD    : 3;
-  FLIGHT  : 4;
-  OWED    : 3;
+  ENTRIES    : 2;
+  CREDITS    : 2;
+  HELD       : 2;
+  FLIGHT     : 4;
+  OWED       : 3;
+
+  -- read-backs of one entry, because the other adds only mirror cases
+  READ_ENTRY : 0;
+
+  -- changes of one signal in flight to the core
+  LAG        : 1;
 
 type
-  Entry : 0..ENTRIES-1;
-  Slot  : 0..SLOTS-1;
-  Count : 0..FLIGHT;
-  Mode  : enum { Sweep, Idle, Drain, Walk };
-  Kind  : enum { Sounding, Walking, ReadBack };
+  Entry    : 0..ENTRIES-1;
+  Count    : 0..FLIGHT;
+  ToCore   : 0..LAG;
+  ToFabric : 0..2;
+  Mode     : enum { Sweep, Idle, Drain, Walk };
+  Kind     : enum { Sounding, Walking, ReadBack };
 
-  -- reply is cleared for a cancelled read-back
+  -- a request received or launched that has not yet taken effect
+  Waiting  : enum { Nothing, Fresh, Stale };
+
+  -- a launch register as its receiver would find it
+  Launch   : enum { Ready, Taken, BeforeCoreReset, BeforeFabricReset };
+
   Operation : record
     kind  : Kind;
     entry : Entry;
-    reply : boolean;
   end;
 
 -- ----------------------------------------------------------------------------
 -- State
 -- ----------------------------------------------------------------------------
+
+-- A lag counts the changes of one synchronized signal that its receiver has
+-- not yet seen. The receiver sees them in order, one per step of its own.
 
 var
   -- strobe sampled, counter not yet changed
@@ -39,7 +52,7 @@ var
   -- core
   coreReset     : boolean;
   mode          : Mode;
-  counter       : Slot;
+  controlWait   : boolean;
   held          : array [0..HELD-1] of Entry;
   heldCount     : 0..HELD;
   walkNext      : Entry;
@@ -49,24 +62,41 @@ var
   egressCount   : 0..CREDITS;
   enable        : boolean;
   enableNext    : boolean;
-  readPending   : boolean;
-  readEntry     : Entry;
-  coreSeesFabricReset : boolean;
+  enableStale   : boolean;
+  loadWaiting   : Waiting;
 
-  -- crossings
-  wordSent      : boolean;
-  wordEnable    : boolean;
-  requestSent   : boolean;
-  requestEntry  : Entry;
-  replySent     : boolean;
-  replyEntry    : Entry;
+  -- core half of the crossings
+  resetHeld     : boolean;
+  answerSeen    : boolean;
+  answerLag     : ToCore;
+  answerOld     : boolean;
+  fabricSeen    : boolean;
+  fabricLag     : ToCore;
+  controlAck    : boolean;
+  controlLag    : ToCore;
+  requestLag    : ToCore;
+  readPending   : boolean;
+  readCurrent   : boolean;
+  response      : boolean;
+  captureCurrent : boolean;
 
   -- fabric side
   fabricReset   : boolean;
-  fabricSeesCoreReset : boolean;
+  resetSeen     : boolean;
+  resetLag      : ToFabric;
   ctrlEnable    : boolean;
+  wordPending   : boolean;
+  oneShot       : Waiting;
+  controlRequest : boolean;
+  ackSeen       : boolean;
+  ackLag        : ToFabric;
+  word          : Launch;
+  wordEnable    : boolean;
+  wordOneShot   : Waiting;
   rbBusy        : boolean;
-  rbEntry       : Entry;
+  rbRequest     : boolean;
+  rbLaunch      : Launch;
+  responseLag   : ToFabric;
 
   -- weight engine
   expected      : Entry;
@@ -82,7 +112,7 @@ var
 
 function ready() : boolean;
 begin
-  return !coreReset & mode = Idle & enable & heldCount < HELD;
+  return !coreReset & mode = Idle & !controlWait & enable & heldCount < HELD;
 end;
 
 function inFlight(e : Entry) : boolean;
@@ -111,35 +141,11 @@ begin
   return used < CREDITS;
 end;
 
-procedure sendWord();
-begin
-  wordSent := true;
-  wordEnable := ctrlEnable;
-end;
-
-procedure clearWord();
-begin
-  wordSent := false;
-  undefine wordEnable;
-end;
-
-procedure clearRequest();
-begin
-  requestSent := false;
-  undefine requestEntry;
-end;
-
-procedure clearReply();
-begin
-  replySent := false;
-  undefine replyEntry;
-end;
-
 procedure clearCore();
 begin
   strobe := false;
   mode := Sweep;
-  counter := 0;
+  controlWait := true;
   undefine held;
   heldCount := 0;
   undefine walkNext;
@@ -149,8 +155,8 @@ begin
   egressCount := 0;
   enable := true;
   enableNext := true;
-  readPending := false;
-  undefine readEntry;
+  enableStale := false;
+  loadWaiting := Nothing;
   for e : Entry do
     unwritten[e] := 0;
   end;
@@ -166,12 +172,136 @@ begin
   assert unwritten[e] = 0 "update lost";
   flight[flightCount].kind := kind;
   flight[flightCount].entry := e;
-  if kind = ReadBack then
-    flight[flightCount].reply := true;
-  else
+  if kind != ReadBack then
     unwritten[e] := unwritten[e] + 1;
   end;
   flightCount := flightCount + 1;
+end;
+
+-- control word out of date
+procedure outdateWord(reason : Launch);
+begin
+  word := reason;
+  undefine wordEnable;
+  undefine wordOneShot;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Crossing halves
+-- ----------------------------------------------------------------------------
+
+function coreHalfReset() : boolean;
+begin
+  return coreReset | fabricSeen | resetHeld | answerSeen;
+end;
+
+function fabricHalfReset() : boolean;
+begin
+  return fabricReset | resetSeen;
+end;
+
+function rising(seen : boolean; lag : ToFabric) : boolean;
+begin
+  return lag > (seen ? 1 : 0);
+end;
+
+-- The core clock is the faster one and never stops. A change from the fabric
+-- reaches it within one ahb_hclk cycle, so a fabric step that launches
+-- another waits for the synchronizers into the core to empty.
+function coreKeepsUp() : boolean;
+begin
+  return answerLag < LAG & fabricLag < LAG & controlLag < LAG & requestLag < LAG;
+end;
+
+procedure passToCore(var lag : ToCore);
+begin
+  assert lag < LAG "synchronizer overrun";
+  lag := lag + 1;
+end;
+
+-- ahb_hclk can be slower than a pulse from the core, or stopped, so a third
+-- change in flight cancels the last one, as a pulse that was never sampled.
+procedure passToFabric(var lag : ToFabric);
+begin
+  if lag = 2 then
+    lag := 1;
+  else
+    lag := lag + 1;
+  end;
+end;
+
+-- Each signal that clears a half changes before the toggles that it clears,
+-- and a receiver sees the two in that order. A toggle change launched behind
+-- a reset that is still on its way would be cleared on arrival, so it is
+-- dropped at launch.
+procedure toCore(var lag : ToCore);
+begin
+  if !coreHalfReset() & !rising(answerSeen, answerLag) & !rising(fabricSeen, fabricLag) then
+    passToCore(lag);
+  end;
+end;
+
+procedure toFabric(var lag : ToFabric);
+begin
+  if !fabricHalfReset() & !rising(resetSeen, resetLag) then
+    passToFabric(lag);
+  end;
+end;
+
+-- A synchronizer held in reset samples its source again on release.
+procedure coreHalfChanged(was : boolean);
+begin
+  if !was & coreHalfReset() then
+    if controlAck then
+      controlAck := false;
+      toFabric(ackLag);
+    end;
+    controlLag := 0;
+    requestLag := 0;
+    readPending := false;
+    undefine readCurrent;
+    if response then
+      response := false;
+      toFabric(responseLag);
+    end;
+  elsif was & !coreHalfReset() then
+    if controlRequest then
+      toCore(controlLag);
+    end;
+    if rbRequest then
+      toCore(requestLag);
+    end;
+  end;
+end;
+
+-- The pending word is set in reset, so the whole word without its one-shot
+-- requests is sent again on release.
+procedure fabricHalfChanged(was : boolean);
+begin
+  if !was & fabricHalfReset() then
+    wordPending := true;
+    oneShot := Nothing;
+    if controlRequest then
+      controlRequest := false;
+      toCore(controlLag);
+    end;
+    ackSeen := false;
+    ackLag := 0;
+    rbBusy := false;
+    captureCurrent := false;
+    if rbRequest then
+      rbRequest := false;
+      toCore(requestLag);
+    end;
+    responseLag := 0;
+  elsif was & !fabricHalfReset() then
+    if controlAck then
+      toFabric(ackLag);
+    end;
+    if response then
+      toFabric(responseLag);
+    end;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -182,17 +312,36 @@ startstate "both resets low"
 begin
   coreReset := true;
   clearCore();
-  coreSeesFabricReset := true;
 
-  clearWord();
-  clearRequest();
-  clearReply();
+  resetHeld := true;
+  answerSeen := true;
+  answerLag := 0;
+  answerOld := false;
+  fabricSeen := true;
+  fabricLag := 0;
+  controlAck := false;
+  controlLag := 0;
+  requestLag := 0;
+  readPending := false;
+  undefine readCurrent;
+  response := false;
+  captureCurrent := false;
 
   fabricReset := true;
-  fabricSeesCoreReset := true;
+  resetSeen := true;
+  resetLag := 0;
   ctrlEnable := true;
+  wordPending := true;
+  oneShot := Nothing;
+  controlRequest := false;
+  ackSeen := false;
+  ackLag := 0;
+  outdateWord(Taken);
   rbBusy := false;
-  undefine rbEntry;
+  rbRequest := false;
+  rbLaunch := Taken;
+  responseLag := 0;
+
   settling := false;
 end;
 
@@ -200,16 +349,15 @@ end;
 -- Estimator and timing unit
 -- ----------------------------------------------------------------------------
 
--- The tag is checked against the counter before the accepting edge.
-ruleset e : Entry; tag : Slot do
+-- The tag of an estimate is free, so the counter value is not kept and only
+-- estimates that match it are followed.
+ruleset e : Entry do
   rule "estimate accepted"
     ready()
   ==>
   begin
-    if tag = counter then
-      held[heldCount] := e;
-      heldCount := heldCount + 1;
-    end;
+    held[heldCount] := e;
+    heldCount := heldCount + 1;
   end;
 end;
 
@@ -224,12 +372,13 @@ rule "counter changes"
   strobe
 ==>
 begin
-  if mode = Idle then
+  if mode = Idle & !controlWait then
     mode := Drain;
     assert owed < OWED "too many walks owed";
     owed := owed + 1;
   end;
-  counter := (counter + 1) % SLOTS;
+  assert loadWaiting != Stale "counter load from before ahb_hresetn";
+  loadWaiting := Nothing;
   strobe := false;
 end;
 
@@ -265,13 +414,18 @@ begin
   end;
 end;
 
+-- The capture follows the issue by a cycle, far less than any reset takes
+-- to cross, so the reply is launched in the same step.
 rule "issue read-back"
-  !coreReset & mode != Sweep & readPending & !inFlight(readEntry)
+  !coreReset & mode != Sweep & readPending & !inFlight(READ_ENTRY)
 ==>
 begin
-  issue(ReadBack, readEntry);
+  issue(ReadBack, READ_ENTRY);
+  captureCurrent := readCurrent;
   readPending := false;
-  undefine readEntry;
+  undefine readCurrent;
+  response := !response;
+  toFabric(responseLag);
 end;
 
 rule "write-back"
@@ -279,13 +433,7 @@ rule "write-back"
 ==>
 begin
   alias op : flight[0] do
-    if op.kind = ReadBack then
-      if op.reply then
-        assert !replySent "read-back reply overruns the crossing";
-        replySent := true;
-        replyEntry := op.entry;
-      end;
-    else
+    if op.kind != ReadBack then
       unwritten[op.entry] := unwritten[op.entry] - 1;
     end;
 
@@ -313,6 +461,7 @@ rule "drain ends"
   !coreReset & mode = Drain & heldCount = 0 & flightCount = 0
 ==>
 begin
+  assert !enableStale "ENABLE from before ahb_hresetn took effect";
   enable := enableNext;
   if enable then
     mode := Walk;
@@ -323,10 +472,8 @@ begin
   end;
 end;
 
--- The sweep lasts far longer than a crossing, so the word sent again after
--- core_rst_n lands before the sweep ends unless ahb_hresetn is low.
 rule "sweep ends"
-  !coreReset & mode = Sweep & ((!fabricSeesCoreReset & !wordSent) | fabricReset)
+  !coreReset & mode = Sweep
 ==>
 begin
   mode := Idle;
@@ -359,109 +506,211 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Fabric registers and crossings
+-- Fabric registers
 -- ----------------------------------------------------------------------------
 
+-- A fabric half in reset ignores the send, and CTRL still takes the value.
 ruleset b : boolean do
   rule "fabric writes CTRL"
-    !fabricReset
+    !fabricReset & !settling
   ==>
   begin
     ctrlEnable := b;
-    if !fabricSeesCoreReset then
-      sendWord();
+    if !fabricHalfReset() then
+      wordPending := true;
     end;
   end;
 end;
 
-rule "control word reaches core"
-  wordSent & !coreReset & !fabricReset
+-- SLOT_LOAD and the OVERRUN clear share the pending and launch registers, so
+-- one flag stands for both.
+rule "fabric requests a load"
+  !fabricHalfReset() & !settling
 ==>
 begin
+  wordPending := true;
+  oneShot := Fresh;
+end;
+
+rule "fabric writes RB_ENTRY"
+  !fabricHalfReset() & !rbBusy & coreKeepsUp() & !settling
+==>
+begin
+  rbBusy := true;
+  rbRequest := !rbRequest;
+  toCore(requestLag);
+  rbLaunch := Ready;
+  if readPending then
+    readCurrent := false;
+  end;
+  captureCurrent := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Control word crossing
+-- ----------------------------------------------------------------------------
+
+rule "fabric launches control word"
+  !fabricHalfReset() & wordPending & controlRequest = ackSeen & coreKeepsUp()
+==>
+begin
+  controlRequest := !controlRequest;
+  toCore(controlLag);
+  word := Ready;
+  wordEnable := ctrlEnable;
+  wordOneShot := oneShot;
+  wordPending := false;
+  oneShot := Nothing;
+end;
+
+-- The acknowledge follows the synchronized request, so they are one variable.
+rule "core takes control word"
+  controlLag > 0
+==>
+begin
+  controlLag := controlLag - 1;
+  controlAck := !controlAck;
+  toFabric(ackLag);
+
+  assert word != Taken "control word taken twice";
+  assert word != BeforeCoreReset "control word from before core_rst_n";
+  assert word != BeforeFabricReset "control word from before ahb_hresetn";
+  assert wordOneShot != Stale "counter load or OVERRUN clear from before core_rst_n";
+
   enableNext := wordEnable;
-  if mode = Sweep then
+  enableStale := false;
+  if mode = Sweep | controlWait then
     enable := wordEnable;
   end;
-  clearWord();
+  controlWait := false;
+  if wordOneShot != Nothing then
+    loadWaiting := Fresh;
+  end;
+  outdateWord(Taken);
 end;
 
-ruleset e : Entry do
-  rule "fabric writes RB_ENTRY"
-    !fabricReset & !fabricSeesCoreReset & !rbBusy
-  ==>
-  begin
-    assert !requestSent "read-back request overruns the crossing";
-    rbBusy := true;
-    rbEntry := e;
-    requestSent := true;
-    requestEntry := e;
-  end;
+rule "fabric sees control acknowledge"
+  ackLag > 0
+==>
+begin
+  ackLag := ackLag - 1;
+  ackSeen := !ackSeen;
+  assert ackSeen = controlRequest "acknowledge with no control word open";
 end;
+
+-- ----------------------------------------------------------------------------
+-- Read-back crossing
+-- ----------------------------------------------------------------------------
 
 rule "read-back request reaches core"
-  requestSent & !coreReset & !fabricReset
+  requestLag > 0
 ==>
 begin
+  requestLag := requestLag - 1;
+
+  assert rbLaunch != Taken "read-back request taken twice";
+  assert rbLaunch != BeforeCoreReset "read-back request from before core_rst_n";
+  assert rbLaunch != BeforeFabricReset "read-back request from before ahb_hresetn";
   assert !readPending "second read-back request in the core";
+
   readPending := true;
-  readEntry := requestEntry;
-  clearRequest();
+  readCurrent := true;
+  rbLaunch := Taken;
 end;
 
+-- RB_DATA loads the capture register when the reply is seen.
 rule "read-back reply reaches fabric"
-  replySent & !fabricReset
+  responseLag > 0
 ==>
 begin
-  assert rbBusy "read-back reply with no read-back under way";
-  assert replyEntry = rbEntry "read-back reply for another entry";
-  rbBusy := false;
-  undefine rbEntry;
-  clearReply();
+  responseLag := responseLag - 1;
+  if rbBusy then
+    assert captureCurrent "RB_DATA loaded with another read-back";
+    rbBusy := false;
+    captureCurrent := false;
+  else
+    error "read-back reply with no read-back under way";
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Core reset
 -- ----------------------------------------------------------------------------
 
--- A reply already in the crossing is left alone, because the fabric side
--- can take it before CORE_RESET is seen.
 rule "core_rst_n asserted"
   !coreReset & !settling
 ==>
+var was : boolean;
 begin
+  was := coreHalfReset();
   coreReset := true;
-  clearCore();
-  clearWord();
-  clearRequest();
-end;
-
-rule "fabric sees CORE_RESET"
-  coreReset & !fabricSeesCoreReset
-==>
-begin
-  fabricSeesCoreReset := true;
-  rbBusy := false;
-  undefine rbEntry;
-  clearWord();
-  clearRequest();
-  clearReply();
-end;
-
-rule "core_rst_n released"
-  coreReset & fabricSeesCoreReset
-==>
-begin
-  coreReset := false;
-end;
-
-rule "fabric sees core out of reset"
-  !coreReset & fabricSeesCoreReset
-==>
-begin
-  fabricSeesCoreReset := false;
-  if !fabricReset then
-    sendWord();
+  answerOld := answerLag > 0;
+  if !resetHeld then
+    resetHeld := true;
+    passToFabric(resetLag);
   end;
+
+  if word != Taken then
+    outdateWord(BeforeCoreReset);
+  end;
+  if rbLaunch != Taken then
+    rbLaunch := BeforeCoreReset;
+  end;
+  if oneShot = Fresh then
+    oneShot := Stale;
+  end;
+
+  clearCore();
+  coreHalfChanged(was);
+end;
+
+-- core_rst_n lasts longer than the answer takes to cross, so an answer that
+-- was on its way when core_rst_n fell has landed when it rises. The reset
+-- request stays up until the fabric half has answered, so the core half
+-- leaves reset after the fabric half.
+rule "core_rst_n released"
+  coreReset & !answerOld
+==>
+var was : boolean;
+begin
+  was := coreHalfReset();
+  coreReset := false;
+  if fabricSeen then
+    controlWait := false;
+  end;
+  coreHalfChanged(was);
+end;
+
+rule "reset request answered"
+  !coreReset & resetHeld & answerSeen
+==>
+begin
+  resetHeld := false;
+  passToFabric(resetLag);
+end;
+
+rule "fabric sees reset request"
+  resetLag > 0 & ackLag = 0 & responseLag = 0 & coreKeepsUp()
+==>
+var was : boolean;
+begin
+  was := fabricHalfReset();
+  resetLag := resetLag - 1;
+  resetSeen := !resetSeen;
+  passToCore(answerLag);
+  fabricHalfChanged(was);
+end;
+
+rule "core sees answer"
+  answerLag > 0 & controlLag = 0 & requestLag = 0
+==>
+var was : boolean;
+begin
+  was := coreHalfReset();
+  answerLag := answerLag - 1;
+  answerSeen := !answerSeen;
+  answerOld := false;
+  coreHalfChanged(was);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -469,49 +718,59 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "ahb_hresetn asserted"
-  !fabricReset & !settling
+  !fabricReset & !settling & coreKeepsUp()
 ==>
+var was : boolean;
 begin
+  was := fabricHalfReset();
   fabricReset := true;
-  coreSeesFabricReset := false;
+  passToCore(fabricLag);
   ctrlEnable := true;
-  rbBusy := false;
-  undefine rbEntry;
-  clearWord();
-  clearRequest();
-  clearReply();
+  fabricHalfChanged(was);
 end;
 
--- The core drops its read-back request and mutes the reply of one in
--- flight, to avoid a stale reply landing after the fabric side was cleared.
+-- The core drops a received word that is not yet active and a counter load,
+-- and the wait after core_rst_n ends.
 rule "core sees ahb_hresetn"
-  fabricReset & !coreSeesFabricReset
+  fabricLag > 0 & controlLag = 0 & requestLag = 0
 ==>
+var was : boolean;
 begin
-  coreSeesFabricReset := true;
-  enableNext := enable;
-  readPending := false;
-  undefine readEntry;
-  for i : 0..FLIGHT-1 do
-    if i < flightCount then
-      if flight[i].kind = ReadBack then
-        flight[i].reply := false;
-      end;
+  was := coreHalfReset();
+  fabricLag := fabricLag - 1;
+  fabricSeen := !fabricSeen;
+  if fabricSeen then
+    if word != Taken then
+      outdateWord(BeforeFabricReset);
+    end;
+    if rbLaunch != Taken then
+      rbLaunch := BeforeFabricReset;
+    end;
+    enableStale := enableNext != enable;
+    if loadWaiting = Fresh then
+      loadWaiting := Stale;
+    end;
+
+    if !coreReset then
+      enableNext := enable;
+      enableStale := false;
+      loadWaiting := Nothing;
+      controlWait := false;
     end;
   end;
-  clearWord();
-  clearRequest();
-  clearReply();
+  coreHalfChanged(was);
 end;
 
+-- The minimum length of ahb_hresetn covers its synchronizer.
 rule "ahb_hresetn released"
-  fabricReset & coreSeesFabricReset
+  fabricReset & fabricSeen & fabricLag = 0
 ==>
+var was : boolean;
 begin
+  was := fabricHalfReset();
   fabricReset := false;
-  if !fabricSeesCoreReset then
-    sendWord();
-  end;
+  passToCore(fabricLag);
+  fabricHalfChanged(was);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -520,7 +779,8 @@ end;
 
 -- A reset brings every state back to quiet, so liveness is judged with
 -- resets held off. Every state has a copy with settling set, from which no
--- reset can be asserted.
+-- reset can be asserted and the fabric writes no register, so that only the
+-- block itself can bring the copy back to quiet.
 rule "resets stop"
   !settling
 ==>
@@ -531,6 +791,15 @@ end;
 invariant "walk only after the drain"
   mode = Walk -> heldCount = 0;
 
+invariant "synchronizers in reset hold nothing"
+  (coreHalfReset() -> controlLag = 0 & requestLag = 0)
+  & (fabricHalfReset() -> ackLag = 0 & responseLag = 0);
+
+-- Every state reaches its own copy with settling set, so only the copies
+-- need the proof.
 liveness "block returns to quiet"
-  !coreReset & !fabricReset & mode = Idle & heldCount = 0 & flightCount = 0
-  & egressCount = 0 & owed = 0 & !rbBusy;
+  settling ->
+    (!coreReset & !fabricReset & !coreHalfReset() & !fabricHalfReset()
+     & mode = Idle & !controlWait & heldCount = 0 & flightCount = 0
+     & egressCount = 0 & owed = 0 & !rbBusy & !wordPending
+     & controlRequest = ackSeen);
