@@ -1321,6 +1321,9 @@ all of them. Release 2.2 adds a read-only REVISION register (section 5 of
 the interface document). The chip is built on release 2.1's base layers,
 so the change is made in metal alone from the spare cells of section 12.4,
 by the procedure given there. It is the first use of the spare plan.
+This section gives release 2.2 as it was built, at the commit that the
+README names. From release 2.3 the read multiplexer of ``ahb_regs`` holds
+REVISION in the RTL (value 0x23), and the layout is built from synthesis.
 
 13.1 Change
 -----------
