@@ -62,30 +62,30 @@ VDD and VSS are fed on M9 at the points of a 50 um bump array (section 6.3).
 The limit of static IR drop is 2.5% of the supply for each rail, from the bump
 to the farthest cell. The chip's grid above the block adds its own drop to the
 block's, so the two must stay within the limit together. The table below
-gives the block's drop for the layout handed off, release 2.1 after the
+gives the block's drop for the layout handed off, release 2.3 after the
 Vt-swap ECO, and the share of the limit that this leaves for the chip's grid
-and bumps. Release 2.2, on release 2.1's base layers, gives the same figures.
-The drop comes from the own check ``make static-drop``, which stands in for
-sign-off's drop check (section 6.6), with ideal supplies at the feed points,
-over the full-load window of the workload at TT.
+and bumps. The drop comes from sign-off's drop check in run r14, with ideal
+supplies at the feed points, over the full-load window of the workload at
+TT.
 
 .. table::
 
    ===== ============== ======================== ============================
    Rail  Limit          Block's drop, estimate   Left for the chip, estimate
    ===== ============== ======================== ============================
-   VDD   2.5% (17.5 mV) 1.22%                    1.28%
-   VSS   2.5% (17.5 mV) 1.35%                    1.15%
+   VDD   2.5% (17.5 mV) 1.21% (8.4 mV)           1.29% (9.1 mV)
+   VSS   2.5% (17.5 mV) 1.26% (8.8 mV)           1.24% (8.7 mV)
    ===== ============== ======================== ============================
 
 The figures are estimates, because each SRAM draws the estimate of the
-specification, section 7.5, and the activity comes from the project's
-simulator rather than from sign-off's.
+specification, section 7.5. Releases 2.1 and 2.2 drop 1.22% on VDD and
+1.35% on VSS (``make static-drop``, run r12's layout), which leaves 1.28% and
+1.15% for a chip built on them.
 
 5. Scan
 =======
 
-Sixteen chains of 787 or 788 flip-flops run from ``scan_in[i]`` to
+Sixteen chains of 788 flip-flops run from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` high during shift. Every chain starts on a
 core_clk flip-flop. Chain 15 runs 331 core_clk flip-flops, a lockup latch
 (``scan_lockup_15``, open while core_clk is low) and then the 457 ahb_hclk
@@ -95,7 +95,8 @@ In shift the chip must drive core_clk and ahb_hclk from one tester clock of
 200 MHz with the same waveform. The shift constraints time the two clocks
 together, with no exception on a scan path. The skew between the two clock
 pins that the block tolerates in shift is given in the following table, from
-the layout after the Vt-swap ECO (working build of the release 2.1 flow, not a release run, ``make scan-crossing``). A later
+the layout of release 2.3 after the Vt-swap ECO (``make scan-crossing`` in
+run r14). A later
 ahb_hclk edge eats the hold slack into the ahb_hclk flip-flops, an earlier
 one their setup slack.
 
@@ -104,18 +105,18 @@ one their setup slack.
    ================================================== ============ ============
    Paths from core_clk into ahb_hclk in shift mode    SS           FF
    ================================================== ============ ============
-   lockup latch to the first ahb_hclk flip-flop,      +2,665.1,    +2,588.5,
-   hold and setup slack                               +2,167.3 ps  +2,286.6 ps
-   any path, worst hold and setup slack               +197.4,      +106.0,
-                                                      +2,167.3 ps  +2,286.6 ps
+   lockup latch to the first ahb_hclk flip-flop,      +2,672.8,    +2,584.8,
+   hold and setup slack                               +2,151.9 ps  +2,286.7 ps
+   any path, worst hold and setup slack               +188.6,      +94.0,
+                                                      +2,151.9 ps  +2,286.7 ps
    ================================================== ============ ============
 
 The worst hold between the clocks lies on a functional path into an
 ahb_hclk flip-flop's D input, which carries nothing in shift because every
 scan flip-flop takes its scan input, but which the shift constraints still
 time. A chip that keeps every path of the shift mode met must therefore
-deliver ahb_hclk at most 106 ps after core_clk at the block's pins, and at
-most 2,167 ps before it. The scan crossing alone would take up to about
+deliver ahb_hclk at most 94 ps after core_clk at the block's pins, and at
+most 2,151 ps before it. The scan crossing alone would take up to about
 half a shift period either way.
 
 6. Hand-off set
@@ -124,16 +125,14 @@ half a shift period either way.
 6.1 Files
 ---------
 
-The hand-off set is that of release 2.1 (commit
-e4c6282231590d0cfe2c61abe6234f00e059847a, run r12), the layout after the
+The hand-off set is that of release 2.3 (commit
+0da467af79306b7a7dab124f051422729db10640, run r14), the layout after the
 Vt-swap ECO, which ``make handoff`` builds at that commit and on the current
-line. Release 2.1 is handed off but not signed off: three checks of sign-off
-could not pass for a fault of the simulator that sign-off uses, and own
-checks stand in for them (section 6.6). Release 2.0 (commit
-bdd7472a2907e01e9a875cc8fbcaa15fd916b507, run r11) is the last release that
-sign-off passed, and ``make handoff`` at its commit rebuilds its set, which
-has no spare list and carries the project's SDC files unchanged. Releases
-1.0 and 1.1 are rebuilt from their commits (README, section Releases).
+line. Release 2.3 is signed off: both sign-off configurations
+gave SIGNOFF PASS against the release bars in run r14. Releases 2.1 and 2.2 were handed off without sign-off
+(sections 6.6 and 6.7), and release 2.0 (commit
+bdd7472a2907e01e9a875cc8fbcaa15fd916b507, run r11) was signed off. Each is
+rebuilt from its commit (README, section Releases).
 
 ``make handoff`` collects the hand-off set in ``build/srstrack/handoff``. Every
 file comes from the layout after the Vt-swap ECO (``build/srstrack/eco``),
@@ -335,15 +334,18 @@ a mount namespace that hides the sign-off command's files, the checkout and
 the build. It fails unless the constraints read without an error and every
 core_clk and ahb_hclk register clock pin has a rising-edge arrival, the
 lockup latch included and the spare flip-flops, whose clocks are tied off,
-counted apart. On the set of the working build of the release 2.1 flow
-(not a release run) it passed in both modes at SS and FF: 12,159 core_clk
-and 457 ahb_hclk register clock pins with a rising edge, none without, no
-register unclocked and 120 spare flip-flops counted apart. On the release
+counted apart. On the set of run r14 it passed in both modes at SS and FF:
+12,164 core_clk and 457 ahb_hclk register clock pins with a rising edge,
+none without, no register unclocked and 120 spare flip-flops counted apart. On the release
 2.0 set it fails with 495 pins without a rising edge in functional mode and
 12,550 in shift mode.
 
 6.6 Sign-off state of release 2.1
 ---------------------------------
+
+This section applies to release 2.1 and to release 2.2 on its base layers.
+The release 2.3 netlists pass the three checks below in the same simulator,
+and the stand-ins are no longer run by ``make signoff``.
 
 Sign-off ran on release 2.1 in run r12 and passed every check but the three
 in the following table, which fail in the simulator that sign-off builds its
@@ -415,6 +417,19 @@ new paths from the address and data-phase registers have +353.7 ps. Every
 other port's timing is as in release 2.1. Release 2.2 is not signed off,
 for the tool rows of section 6.6, and the same stand-ins pass on it
 (runs/r13_release_2_2.rst).
+
+6.8 Release 2.3
+---------------
+
+Release 2.3 is laid out again from its RTL, which mends the resets across
+the clock crossings and holds REVISION (0x23). Its hand-off set has the
+files of section 6.1, and every mask differs from release 2.1's and 2.2's.
+After a core reset the core keeps ingress_tready low until the control word
+sent again has arrived, which takes at most 10 running ahb_hclk cycles once
+ahb_hclk runs (interface, section 7). A chip that stops ahb_hclk while it
+resets the core must therefore expect no estimate to be accepted until
+ahb_hclk runs again. No port, pin, view or constraint of the set changes
+its form.
 
 7. Port timing of the models
 ============================
