@@ -555,6 +555,15 @@ fixed latencies are measured at the ports (bench figures
 operations on one entry is model-checked (``make model``, see the protocol
 models document).
 
+The locked testbench never stops ahb_hclk across a core reset. A directed
+bench of the project's own (``make reset-crossing``) drives core resets with
+ahb_hclk stopped and at a 6 ns cycle against the 16-cycle minimum, each
+after an even and an odd number of control words and of RB_ENTRY writes, a
+reset that the fabric side sees before a stop, and a counter load received
+before a fabric reset, and checks them against the interface document,
+section 7, and the reference model. The message model checks the same
+handshake with synchronizers of any delay.
+
 Sign-off's mutant check draws its sample from the RTL, so each RTL change
 gives other survivors. On the release 2.3 RTL six mutants survive the
 testbench, and each was applied by hand to a copy of the RTL and run through
