@@ -562,7 +562,8 @@ after an even and an odd number of control words and of RB_ENTRY writes, a
 reset that the fabric side sees before a stop, and a counter load received
 before a fabric reset, and checks them against the interface document,
 section 7, and the reference model. The message model checks the same
-handshake with synchronizers of any delay.
+handshake with synchronizers of any delay within the timing rules that the
+protocol models document states.
 
 Sign-off's mutant check draws its sample from the RTL, so each RTL change
 gives other survivors. On the release 2.3 RTL six mutants survive the
