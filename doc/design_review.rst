@@ -360,10 +360,11 @@ shown, and the plan carries each fix.
 
 Release 2.3 clears both halves of the clock crossings on every core reset,
 whatever ahb_hclk does (specification, section 6.3, and the interface
-document, section 7). The change was reviewed once, from the fault report
-on the control word across a core reset, the interface document, the plan
-and the changed RTL, by working cases cycle by cycle and in directed and
-random simulation with synchronizers that resolve either way. Two faults
+document, section 7). The change was reviewed once, from the interface
+document, the plan, the faults of release 2.2 that the README's section
+Release 2.3 gives and the changed RTL, by working cases cycle by cycle and
+in directed and random simulation with synchronizers that resolve either
+way. Two faults
 were shown, and the design or the interface document carries each fix.
 
 .. list-table::
