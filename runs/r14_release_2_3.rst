@@ -29,7 +29,8 @@ runs/signoff.csv (``--record``, both configurations in full). Its final DEF
 checksums as the release run's, since the flow repeats exactly at 8
 threads. A CI run of commit e510a79 on a clean clone with an empty home
 folder passed 30 of 30 steps in 1,115 s while the machine also ran this
-run's last faults and own checks.
+run's last faults and own checks, and one of commit cc920cd, which adds
+only documents, passed 30 of 30 in 899 s on an otherwise idle machine.
 
 2. Cause
 ========
