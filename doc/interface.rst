@@ -457,10 +457,11 @@ when after a core reset).
 CORE_RESET and RB_BUSY are the fabric side's own state and are current in every
 read. The other STATUS fields and COUNTS are a copy of the core's state that is
 refreshed at least every 16 ahb_hclk cycles. After an OVERRUN clear the bit may
-read one for that time. While CORE_RESET reads one, and for up to 16 ahb_hclk
-cycles after it clears, the other STATUS fields and COUNTS read zero or their
-values from before the reset. DROPPED saturates at 0xFFFF. WALKS counts walks
-modulo 2^16 and increments when a walk's last operation issues.
+read one for that time. While CORE_RESET reads one, the other STATUS fields and
+COUNTS read zero or their values from before the reset, and they may still do
+so for up to 16 ahb_hclk cycles after it clears. DROPPED saturates at 0xFFFF.
+WALKS counts walks modulo 2^16 and increments when a walk's last operation
+issues.
 
 The copy is not refreshed while ahb_hclk is stopped, and a read just after the
 clock restarts may return the values from before the stop. From the 16th
@@ -550,9 +551,10 @@ A counter load, OVERRUN clear or RB_ENTRY write made in the running cycles
 before CORE_RESET reads one counts as made before the reset. It gets OKAY, the
 load and the clear are dropped and the read-back is abandoned as below. With
 ahb_hclk running these are the three cycles after the assertion. After a core
-reset that ended while ahb_hclk was stopped they are the first three running
-cycles after the restart, in which CORE_RESET may still read zero. CTRL keeps a
-value written then, and the word sent again carries it.
+reset that ended while ahb_hclk was stopped, a write in the first three running
+cycles after the restart, in which CORE_RESET may still read zero, may also
+count as made before the reset. CTRL keeps a value written then, and the word
+sent again carries it.
 
 After core_rst_n the core keeps ingress_tready low and starts no walk until that
 word has arrived, and the word takes effect at once, so the core never runs
